@@ -1,0 +1,509 @@
+Avens-CAL interface
+===================
+
+This document gives what is seen at the ports and registers of the top level
+``calib_engine`` and of the partition ``element_group``. The arithmetic and the
+calibration schedule are in the specification (*Avens-CAL element
+self-calibration engine*). Widths are for ``LANES = 4``.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Description
+   * - ``clk_sample``
+     - in
+     - 1
+     - south
+     -
+     - Sample clock, 150 MHz
+   * - ``clk_fabric``
+     - in
+     - 1
+     - south
+     -
+     - AHB clock, 50 MHz, asynchronous to the sample clock
+   * - ``rst_sample_n``
+     - in
+     - 1
+     - south
+     - async
+     - Main reset, active low, released through a synchronizer
+   * - ``rst_fabric_n``
+     - in
+     - 1
+     - south
+     - ``clk_fabric``
+     - Fabric reset, active low, asserted asynchronously, released
+       synchronously to ``clk_fabric``
+   * - ``elem_in_data``
+     - in
+     - 384
+     - west
+     - ``clk_sample``
+     - Element ``k`` in ``[24k+23:24k]`` as ``{I, Q}``, 12+12 bits
+   * - ``elem_in_valid``
+     - in
+     - 1
+     - west
+     - ``clk_sample``
+     - Sample valid, common to all elements
+   * - ``elem_in_sof``
+     - in
+     - 1
+     - west
+     - ``clk_sample``
+     - Start of frame, marks subband 0
+   * - ``corr_out_data``
+     - out
+     - 448
+     - east
+     - ``clk_sample``
+     - Element ``k`` in ``[28k+27:28k]`` as ``{I, Q}``, 14+14 bits
+   * - ``corr_out_valid``
+     - out
+     - 1
+     - east
+     - ``clk_sample``
+     - ``elem_in_valid`` 8 cycles later, low until init-done
+   * - ``corr_out_sof``
+     - out
+     - 1
+     - east
+     - ``clk_sample``
+     - ``elem_in_sof`` 8 cycles later
+   * - ``cal_beam_data``
+     - in
+     - 32
+     - east
+     - ``clk_sample``
+     - Calibration beam ``{I, Q}``, 16+16 bits
+   * - ``cal_beam_valid``
+     - in
+     - 1
+     - east
+     - ``clk_sample``
+     - Beam valid
+   * - ``inj_chip``
+     - out
+     - 16
+     - north
+     - ``clk_sample``
+     - Injection chip of each element, 0 for +1 and 1 for -1; 0 outside a
+       period
+   * - ``inj_enable``
+     - out
+     - 1
+     - north
+     - ``clk_sample``
+     - ``CONTROL.INJECT``, registered
+   * - ``ahb_hsel``, ``ahb_haddr[31:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``,
+       ``ahb_hprot[3:0]``, ``ahb_hmastlock``, ``ahb_hready``,
+       ``ahb_hwdata[31:0]``
+     - in
+     -
+     - south
+     - ``clk_fabric``
+     - AHB-Lite subordinate inputs
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     -
+     - south
+     - ``clk_fabric``
+     - AHB-Lite subordinate outputs
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - south
+     -
+     - 1 in shift mode, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 10 each
+     - south
+     -
+     - Scan chains 0 to 9; ``scan_out`` is 0 before the chains are stitched
+
+The element streams, the corrected streams, the beam and the injection codes
+are registered at the port. Each input is assumed to be driven by a
+``sg13g2_buf_2`` and each output to drive 15 fF.
+
+.. list-table:: Port budgets in ``func`` (from the mean clock arrival at the
+   level's registers)
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+   * - ``elem_in_*``
+     - input delay 2.7 ns
+   * - ``corr_out_*``
+     - output delay 3.0 ns
+   * - ``cal_beam_*``
+     - input delay 3.3 ns
+   * - ``inj_*``
+     - output delay 3.6 ns
+   * - ``ahb_*``, ``rst_fabric_n``
+     - 9 ns each way
+
+Partition ports
+---------------
+
+Every pin of ``element_group`` faces the top and lies on the partition's east
+edge, apart from the stream pins, whose west and east sides are given below.
+All signals are in the ``clk_sample`` domain. Every input is driven by a
+register at the top and every output comes from a register in the partition,
+except where the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk_sample``
+     - in
+     - 1
+     - Sample clock
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronized sample reset, registered at the top, active low
+   * - ``lane_in_data``
+     - in
+     - ``24*LANES``
+     - Lane ``k`` in ``[24k+23:24k]``, from the top's input register (west)
+   * - ``lane_in_valid``, ``lane_in_sof``
+     - in
+     - 1 each
+     - From the top's input register (west). The weight address is formed
+       from them combinationally and taken by port A at the next edge
+   * - ``lane_out_data``
+     - out
+     - ``28*LANES``
+     - Corrected lanes, from the partition output register (east)
+   * - ``lane_out_valid``, ``lane_out_sof``
+     - out
+     - 1 each
+     - ``lane_in_valid`` and ``lane_in_sof`` 6 cycles later (east)
+   * - ``bcast_data``
+     - in
+     - 32
+     - Chip integral or reference word ``{I, Q}``
+   * - ``bcast_valid``
+     - in
+     - 1
+     - One word in this cycle
+   * - ``bcast_mode``
+     - in
+     - 1
+     - 0: chip integral for despreading. 1: reference for the sweep
+   * - ``bcast_subband``
+     - in
+     - 8
+     - Subband of the word
+   * - ``bcast_first``
+     - in
+     - 1
+     - Integral mode: chip 0 of a period, write without reading. Reference
+       mode: subband 0, the sweep starts
+   * - ``bcast_chip``
+     - in
+     - 5
+     - Chip index of the integrals being broadcast
+   * - ``bcast_preshift``
+     - in
+     - 4
+     - ``PRE_SHIFT`` of the period being broadcast
+   * - ``bcast_mu``
+     - in
+     - 5
+     - ``MU`` of the period being swept
+   * - ``bcast_hold``
+     - in
+     - ``LANES``
+     - Lanes whose weights the sweep keeps (disabled or anchor)
+   * - ``code_rows``
+     - in
+     - ``5*LANES``
+     - Walsh rows of the partition's lanes, from the shadow registers
+   * - ``code_period_start``
+     - in
+     - 1
+     - Pulse: a period starts, the injection copy of the rows is loaded from
+       ``code_rows``
+   * - ``code_chip``
+     - in
+     - 5
+     - Chip index of the running period at the element input
+   * - ``code_sign_load``
+     - in
+     - 1
+     - Pulse: the despreading copy of the rows is loaded from the injection
+       copy
+   * - ``code_inj``
+     - out
+     - ``LANES``
+     - ``parity(row & code_chip)`` from the injection copy, one cycle after
+       ``code_chip``
+   * - ``code_sign``
+     - out
+     - ``LANES``
+     - ``parity(row & bcast_chip)`` from the despreading copy, one cycle
+       after ``bcast_chip``
+   * - ``mem_req``
+     - in
+     - 1
+     - Pulse: one weight access
+   * - ``mem_write``, ``mem_lane[1:0]``, ``mem_addr[7:0]``,
+       ``mem_wdata[31:0]``
+     - in
+     -
+     - Direction, lane, subband and write data, held from ``mem_req`` until
+       ``mem_ack``
+   * - ``mem_ack``
+     - out
+     - 1
+     - Pulse: the weight access is done, at most 16 cycles after ``mem_req``
+   * - ``mem_rdata``
+     - out
+     - 32
+     - Weight read data, valid with ``mem_ack``
+   * - ``mem_est_req``
+     - in
+     - 1
+     - Pulse: one posted estimate read
+   * - ``mem_est_lane[1:0]``, ``mem_est_addr[7:0]``
+     - in
+     -
+     - Lane and subband, held until ``mem_est_ack``
+   * - ``mem_est_ack``
+     - out
+     - 1
+     - Pulse: the estimate has been read in a free slot of the correlation
+       memory
+   * - ``mem_est_rdata``
+     - out
+     - 32
+     - Estimate ``{I, Q}``, valid with ``mem_est_ack``
+   * - ``mem_init_done``
+     - out
+     - 1
+     - Registered; 1 once the weights have been initialized after reset
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - Test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2 each
+     - Partition scan chains; ``scan_out`` is 0 before stitching
+
+Broadcast timing. In integral mode ``bcast_valid`` is 1 at most every other
+cycle, once for each subband in order, and ``bcast_chip``, ``bcast_first`` and
+``bcast_preshift`` are stable from 8 cycles before the first word of a chip to
+its last. ``code_sign_load`` comes at least 8 cycles before chip 0's first
+word. In reference mode the word for subband ``m`` comes exactly at cycle
+``T0 + 4m`` of the sweep, and ``bcast_mu`` and ``bcast_hold`` are stable from
+``T0`` until 64 cycles after the last word.
+
+Port budgets of the partition are derived from the top's: a partition input is
+driven by a top register placed at the partition edge, and an output feeds
+one. The partition SDC gives 1.0 ns input delay and 1.0 ns output delay on the
+boundary to every port group, which leaves the top 5.4 ns for its side of a
+crossing less the skew.
+
+Register map
+------------
+
+The AHB-Lite port decodes ``ahb_haddr[15:0]``. Only 32-bit accesses
+(``ahb_hsize = 2``) are served; any other size ends with ERROR. Bursts are
+served as single transfers, and ``ahb_hprot`` and ``ahb_hmastlock`` are
+ignored. An unmapped address ends with ERROR. Every access has wait states
+while it crosses to the sample domain and back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x43414C31
+     - Block identifier
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ``INJECT``: injection on, periods run. [1] ``UPDATE``: measured
+       periods are swept
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ``INIT_DONE`` (all partitions). [1] ``PERIOD_ACTIVE``.
+       [2] ``MEASURING`` (the running period is measured). [3]
+       ``SWEEP_BUSY``. [4] ``WIN_DONE``: ``WIN_DATA`` holds the posted read.
+       [5] ``WIN_PENDING``
+   * - 0x00C
+     - ``CHIP_FRAMES``
+     - RW, shadow
+     - 2
+     - [7:0] ``N``; values below 2 are refused, as is a value at or below
+       ``GUARD``
+   * - 0x010
+     - ``GUARD``
+     - RW, shadow
+     - 0
+     - [7:0]; a value at or above ``CHIP_FRAMES`` is refused
+   * - 0x014
+     - ``SUBBAND_DELAY``
+     - RW, shadow
+     - 0
+     - [7:0] cycles from corrected output to beam
+   * - 0x018
+     - ``CHIP_DELAY``
+     - RW, shadow
+     - 1
+     - [3:0] frames from injection to beam; 0 is refused
+   * - 0x01C
+     - ``SHIFTS``
+     - RW, shadow
+     - 0
+     - [3:0] ``INT_SHIFT``, [11:8] ``PRE_SHIFT``
+   * - 0x020
+     - ``MU``
+     - RW, shadow
+     - 10
+     - [4:0] update step exponent
+   * - 0x024
+     - ``LANE_ENABLE``
+     - RW, shadow
+     - 0xFFFF
+     - [15:0] lanes in the mean and the sweep; 0 is refused
+   * - 0x028
+     - ``ANCHOR``
+     - RW, shadow
+     - 0
+     - [3:0] anchor lane, [8] ``ENABLE``
+   * - 0x030
+     - ``MEASURED_COUNT``
+     - RO
+     - 0
+     - [15:0] measured periods despread, wrapping
+   * - 0x034
+     - ``CANCELLED_COUNT``
+     - RO
+     - 0
+     - [15:0] cancelled periods, wrapping
+   * - 0x038
+     - ``SWEEP_COUNT``
+     - RO
+     - 0
+     - [15:0] sweeps finished, wrapping
+   * - 0x040 + 4k
+     - ``ROW_k``, k = 0 to 15
+     - RW, shadow
+     - k + 1
+     - [4:0] Walsh row of element ``k``; 0 and a row held by another
+       element are refused
+   * - 0x080
+     - ``WIN_REQUEST``
+     - WO (reads 0)
+     - 0
+     - [7:0] subband, [11:8] lane, [16] target (0: estimate, 1: reference).
+       Starts a posted read
+   * - 0x084
+     - ``WIN_DATA``
+     - RO
+     - 0
+     - Data of the last posted read
+   * - 0x4000 to 0x7FFC
+     - ``WEIGHT``
+     - RW
+     - unity
+     - Weight of lane ``haddr[13:10]``, subband ``haddr[9:2]``, as ``{wr,
+       wi}``
+
+A refused write ends with ERROR and changes nothing. A write to an RO register
+ends with ERROR. Reads of shadow registers return the shadow. Every write to a
+shadow register is seen by reads at once and used from the next period start.
+
+Memory window
+~~~~~~~~~~~~~
+
+A ``WEIGHT`` access is carried out on port B of the lane's weight memory in a
+free slot and holds the bus for a few sample cycles at most. Before
+``INIT_DONE`` every ``WEIGHT`` access ends with ERROR.
+
+Estimates and the reference are read by posted reads. A write to
+``WIN_REQUEST`` clears ``WIN_DONE``, sets ``WIN_PENDING`` and starts the read,
+which is served in the first free slot of the memory. Then ``WIN_DATA`` holds
+the word, ``WIN_DONE`` is set and ``WIN_PENDING`` cleared. A write to
+``WIN_REQUEST`` while ``WIN_PENDING`` is 1 ends with ERROR. The bus is never
+held in wait states for a posted read.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Port-A corrector read and port-B write (sweep, init or window) of the
+       same weight address in one cycle
+     - The write waits one cycle. The read returns the old word
+   * - Port-A read and port-B read of the same address
+     - Both return the stored word
+   * - ``WEIGHT`` write and the sweep on the same weight
+     - If the write lands between the sweep's read and its write of that
+       weight, the sweep's result overwrites it. Otherwise the later one wins
+   * - ``WEIGHT`` write and the corrector
+     - Samples read before the write use the old weight, those read after it
+       the new one. The order within the cycle of the write is as for the
+       first row
+   * - Posted estimate read and despreading
+     - The read waits for a slot in which the correlation memory is idle. At
+       ``N = 2`` with ``UPDATE = 0`` there may be none until calibration
+       stops. The word returned is the memory's content at that slot,
+       complete only between a period's chip 31 and the next chip 0
+   * - Posted reference read and the reference former
+     - As for the estimate
+   * - Write of a shadow register in mid-period
+     - No effect on any running period; used from the next period start
+   * - Write of ``CONTROL`` in mid-period
+     - Takes effect at once. Clearing ``INJECT`` is a break and cancels a
+       measured period
+   * - ``rst_sample_n`` while an access is in flight
+     - The access ends with ERROR and is not carried out, unless it had
+       already been carried out before the reset, in which case it ends with
+       ERROR all the same
+   * - ``rst_fabric_n`` while an access is in flight
+     - No response is given. An access that had reached the sample side is
+       carried out once; no access is created or repeated
+   * - Access in the first cycle after ``rst_sample_n`` is released
+     - ERROR while the fabric side still sees sample-ready at 0. A
+       ``WEIGHT`` access ends with ERROR until ``INIT_DONE``
+   * - Access in the first cycle after ``rst_fabric_n`` is released
+     - Accepted and served normally
+
+AHB-Lite behaviour
+~~~~~~~~~~~~~~~~~~
+
+An access is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are
+1. IDLE and BUSY transfers get a zero-wait OKAY. ERROR takes the usual two
+cycles, with ``ahb_hreadyout`` low in the first. Read data is valid in the last
+cycle of the data phase and 0 otherwise. ``ahb_hreadyout`` is 1 in reset.

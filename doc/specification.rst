@@ -1,0 +1,588 @@
+Avens-CAL element self-calibration engine
+=========================================
+
+Avens-CAL sits between the channelizer and the digital beamformer of a
+16-element satcom receive tile. It multiplies every subband sample of every
+element by a per-element, per-subband complex weight, and it keeps those
+weights equalized while the tile runs. Each element's front end injects a weak
+tone keyed by the element's own length-32 Walsh row. The beamformer returns a
+calibration beam, the sum over elements. We integrate that beam per chip and
+subband, despread it with every element's code to get each element's
+response, and move each element's weights toward the array-mean response.
+
+The block is built on IHP SG13G2 and runs at 150 MHz at the slow corner
+(1.08 V, 125 °C) with an 8% aging derate on top of 5% OCV. Ports and registers
+are defined in the interface document (*Avens-CAL interface*). This document
+gives the arithmetic, the calibration schedule, resets, the floorplan, the
+clocking and the budgets.
+
+Hierarchy
+---------
+
+The top level ``calib_engine`` holds the port registers, four instances of the
+hardened partition ``element_group`` and the top units. ``LANES`` is the
+sizing parameter (4, range 2 to 4). Partition ``p`` serves the elements
+``LANES*p`` to ``LANES*p + LANES - 1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Level
+     - Function
+   * - ``calib_engine``
+     - top
+     - Port registers, four ``element_group`` instances, top units
+   * - ``beam_integrator``
+     - top
+     - Beam read-modify-write into the chip-integral pair, broadcast readout
+   * - ``reference_former``
+     - top
+     - Code-sum despreading into the reference memory, reference readout in
+       the sweep
+   * - ``sequencer``
+     - top
+     - Subband, frame, chip and period counters, loop delays, guard, sweep
+       scheduling
+   * - ``ahb_slave``
+     - top, fabric clock
+     - AHB-Lite protocol, wait states and error responses
+   * - ``register_bridge``
+     - top, both clocks
+     - Four-phase crossing of one access at a time
+   * - ``control_registers``
+     - top, sample clock
+     - Register map, status, memory window to the partitions
+   * - ``element_group``
+     - partition, four copies
+     - ``LANES`` lanes, code generators, one LMS updater, partition registers
+   * - ``lane_corrector``
+     - partition
+     - Complex multiply 12+12 by 16+16, round, saturate
+   * - ``lane_despreader``
+     - partition
+     - Signed accumulation of chip integrals into the lane's estimate
+   * - ``code_generator``
+     - partition
+     - Walsh chip sign for injection and for despreading
+   * - ``lms_updater``
+     - partition
+     - Complex weight update, one per cycle
+   * - ``sram_2p_256x32``, ``sram_1p_256x64``, ``sram_1p_256x32``,
+       ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - both
+     - Wrappers around kit macros and cells
+
+Number formats
+--------------
+
+Every complex word is stored with the real part in the upper half. All values
+are two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Notes
+   * - Element sample ``x``
+     - 12+12 bits, integer
+     - ``{I, Q}`` in 24 bits
+   * - Weight ``w``
+     - 16+16 bits, 14 fraction bits
+     - unity is ``0x4000_0000`` (1.0 + 0j)
+   * - Corrected sample ``y``
+     - 14+14 bits, integer
+     - ``{I, Q}`` in 28 bits
+   * - Beam sample ``b``
+     - 16+16 bits, integer
+     - ``cal_beam_data = {I, Q}``
+   * - Chip integral ``g``
+     - 16+16 bits, saturating
+     - chip-integral memories
+   * - Estimate ``e_k`` and reference ``r``
+     - 16+16 bits, wrap-around
+     - correlation and reference memories
+
+Two rounding rules are used. ``rnd(v, k)`` is round half up,
+``floor((v + 2^(k-1)) / 2^k)`` for ``k >= 1`` and ``v`` for ``k = 0``.
+``rne(v, k)`` rounds to nearest with ties to even. ``sat_n`` clamps to the
+range of an ``n``-bit signed number and ``wrap_n`` keeps the low ``n`` bits as
+a signed number. ``>>>`` is an arithmetic shift, which rounds toward minus
+infinity.
+
+Corrector
+---------
+
+Each lane reads its weight for the sample's subband and computes, for every
+valid sample:
+
+.. code-block:: text
+
+   yi = sat14(rnd(xi*wr - xq*wi, 13))
+   yq = sat14(rnd(xi*wi + xq*wr, 13))
+
+At unity weight the output is twice the input, so the 14-bit output keeps one
+bit of gain headroom and one fraction bit.
+
+The corrected frame leaves on the east side exactly 8 cycles after it entered
+on the west side, on every lane. Corrected-output valid stays low until all
+four partitions have finished their weight initialization.
+
+.. list-table:: Corrector pipeline
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Place
+   * - 1
+     - Input register
+     - Top, west column
+   * - 2
+     - Partition input register. The weight address is formed from the
+       valid and start of frame of cycle 1 and presented to port A at this
+       edge.
+     - Partition west edge
+   * - 3
+     - Lane register, weight captured at DOUT
+     - At the lane's weight memory
+   * - 4, 5
+     - Multiply: partial products, then final add and complex combine
+     - Lane
+   * - 6
+     - Round and saturate
+     - Lane
+   * - 7
+     - Partition output register
+     - Partition east edge
+   * - 8
+     - Output register
+     - Top, east column
+
+Subband positions
+-----------------
+
+A frame starts at a sample whose ``elem_in_valid`` and ``elem_in_sof`` are
+both 1. The subband index counts valid samples from 0 at that sample. The
+weight address is the subband index. Traffic is *in place* while every cycle
+carries a valid sample and ``elem_in_sof`` is 1 exactly at subband 0, once
+every 256 cycles.
+
+Calibration schedule
+--------------------
+
+Calibration runs in code periods of 32 chips. A chip lasts ``N`` frames
+(register ``CHIP_FRAMES``, at least 2). The injection chip of element ``k`` in
+chip ``c`` is
+
+.. code-block:: text
+
+   inj_chip[k] = parity(ROW_k & c)        (0 means +1, 1 means -1)
+
+where ``ROW_k`` is the element's Walsh row (1 to 31, default ``k + 1``). Row 0,
+and a row already held by another element, are refused. We write
+``s_k(c) = 1 - 2*inj_chip[k]`` for the sign.
+
+Periods, measured and update
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A period starts at the first in-place start of frame while ``CONTROL.INJECT``
+is 1 and no period is running. The frame that starts it is frame 0 of chip 0.
+Chip ``c`` covers the period's frames ``c*N`` to ``c*N + N - 1`` at the element
+input. After frame ``32*N - 1`` the next start of frame starts the next period
+without a gap.
+
+Every period is either *measured* or *update*. A new period is an update period
+if a sweep is owed, and a measured period otherwise. A sweep becomes owed when
+a measured period's 32 chips have entered without a break while
+``CONTROL.UPDATE`` is 1. It stops being owed when that period is cancelled, or
+when its sweep finishes. So measured and update periods alternate in steady
+traffic, and the weights are constant through every measured period.
+
+Register copies
+~~~~~~~~~~~~~~~
+
+The calibration registers (rows, ``CHIP_FRAMES``, ``GUARD``, ``SUBBAND_DELAY``,
+``CHIP_DELAY``, ``SHIFTS``, ``MU``, ``LANE_ENABLE`` and ``ANCHOR``) are written
+to shadows. Every period start copies the shadows into a working set, and that
+set follows the period through injection, integration, broadcast and sweep. A
+write never changes a period that has already started. ``CONTROL`` takes
+effect at once.
+
+Beam alignment
+~~~~~~~~~~~~~~
+
+``SUBBAND_DELAY`` (SD) is the beamformer's latency in cycles. If ``corr_out``
+carries the sample of frame ``f`` and subband ``s`` at clock edge ``t``, the
+block takes the matching beam sample from ``cal_beam_data`` at edge
+``t + SD``. ``CHIP_DELAY`` (CD, 1 to 15) is the front end's latency in frames:
+the beam of period frame ``f`` carries the injection chip of frame ``f - CD``.
+``inj_chip`` changes at most 8 cycles after the start of frame of the chip's
+first frame has been taken into the input register, and is stable for the rest
+of the chip. A front end that takes ``inj_chip`` once per frame, at least 16
+cycles into the frame, and applies it ``CD`` frames later, matches this
+alignment.
+
+Chip integration
+~~~~~~~~~~~~~~~~
+
+Chip ``c`` of a measured period integrates the beam of the period frames
+``c*N + CD + j`` for ``j = GUARD`` to ``N - 1``. ``GUARD`` drops the first
+frames of every chip while the front end settles, and ``GUARD >= N`` is
+refused. For every subband ``s``, with ``INT_SHIFT`` from ``SHIFTS``:
+
+.. code-block:: text
+
+   first integrated frame:  g(s) = b(s) >>> INT_SHIFT
+   later frames:            g(s) = sat16(g(s) + (b(s) >>> INT_SHIFT))
+
+for I and Q alike. The two chip-integral memories alternate, so one integrates
+chip ``c`` while the other is read out for chip ``c - 1``.
+
+Broadcast and despreading
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A finished chip is broadcast to the four partitions, one subband every other
+cycle, 512 cycles a chip, in subband order. Each lane ``k`` takes, with
+``PRE_SHIFT`` from ``SHIFTS`` and ``a = g(s) >>> PRE_SHIFT``:
+
+.. code-block:: text
+
+   chip 0:     e_k(s) = wrap16(s_k(0) * a)
+   chip c>0:   e_k(s) = wrap16(e_k(s) + s_k(c) * a)
+
+for I and Q alike. The estimate wraps instead of saturating, because partial
+sums over a code period can reach 16 times the final value before the other
+codes cancel. ``PRE_SHIFT`` must be chosen so that every final estimate fits
+in 16+16 bits. The first chip writes without reading, so the memories need no
+clear pass. Despreading runs in every lane, enabled or not.
+
+Reference
+~~~~~~~~~
+
+The top despreads the same broadcast into the array-mean response. Let ``L``
+be the set of enabled lanes (``LANE_ENABLE``), ``n = |L|``, ``S(c)`` the sum of
+``s_k(c)`` over ``L``, and ``R(n) = round(65536 / n)``. Each chip's term is
+divided before it is accumulated, so the 16-bit accumulator never holds the
+sum of 16 estimates:
+
+.. code-block:: text
+
+   t(s)        = rne(S(c) * a * R(n), 16)
+   chip 0:     r(s) = wrap16(t(s))
+   chip c>0:   r(s) = wrap16(r(s) + t(s))
+
+.. list-table:: R(n)
+   :header-rows: 1
+
+   * - n
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - R(n)
+     - 65536
+     - 32768
+     - 21845
+     - 16384
+     - 13107
+     - 10923
+     - 9362
+     - 8192
+   * - n
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+   * - R(n)
+     - 7282
+     - 6554
+     - 5958
+     - 5461
+     - 5041
+     - 4681
+     - 4369
+     - 4096
+
+Ties to even keep the rounding of the mean unbiased. With all 16 lanes enabled
+``R = 4096`` and ``t = rne(S*a, 4)``.
+
+LMS sweep
+~~~~~~~~~
+
+The sweep starts when chip 31 of a measured period has been despread, and it
+runs in the update period that follows, when nothing is despread. For lane
+``k`` and subband ``m`` it takes ``e = e_k(m)``, ``r = r(m)`` and
+``w = w_k(m)`` and writes
+
+.. code-block:: text
+
+   d  = r - e                                   (17+17 bits)
+   p  = conj(r) * d                             pr = rr*dr + ri*di, pi = rr*di - ri*dr
+   q  = sat18(rnd(p, MU))                       per part
+   dw = rnd(w * q, 14)                          complex product, per part
+   w' = sat16(w + dw)                           per part
+
+That is ``w' = w + 2^-(MU+14) * w * conj(r) * (r - e)`` with ``w`` in raw
+units. The ``conj(r)`` term keeps the array's common gain, because the errors
+``r - e`` sum to zero over the lanes. The loop gain per sweep is about
+``2^-(MU+14) * |r|^2``, and we choose ``MU`` so that it is near 1/16 (for
+``|r| = 1024``, ``MU = 10``). ``MU`` is taken from the period's working set at
+the start of the sweep.
+
+A lane that is disabled in ``LANE_ENABLE``, or is the anchor lane while
+``ANCHOR.ENABLE`` is 1, keeps its weights. A disabled lane is also left out of
+``S`` and ``n``, so one dead front end does not pull the good elements down.
+The anchor lane stays in the mean, so the array's common response settles at
+the anchor's response and rounding cannot walk it away.
+
+The sweep does one update per cycle with the lanes taken in turn: lane ``k``
+in cycle ``4m + k`` for subband ``m``, four slots per subband at every
+``LANES``. Each weight memory's port B sees one read and one write every four
+cycles, and the sweep takes 1024 cycles.
+
+Cancellation
+~~~~~~~~~~~~
+
+A *break* is any of: a cycle without ``elem_in_valid`` while a period runs, a
+start of frame off its 256-cycle place, a missing start of frame at subband 0,
+or ``CONTROL.INJECT`` cleared. A measured period is cancelled if a break occurs
+between its start and the integration of its chip 31 at the beam side, or if
+``cal_beam_valid`` is 0 for any beam sample that it integrates. A cancelled
+period is counted in ``CANCELLED_COUNT`` and is never swept; its broadcast and
+despreading stop.
+
+A break ends the running period. The counters then restart from the next
+in-place start of frame, and a new period starts there if ``INJECT`` is 1. A
+start of frame that is off its place is itself the start of the new period, so
+a gap of any length, with injection on or off, costs only the periods that it
+touched.
+
+Once chip 31 has been integrated, the broadcast of the last chip and the sweep
+run to their end whatever the traffic does.
+
+Idle
+~~~~
+
+Idle means no valid samples and ``INJECT`` at 0. The lane datapaths, the
+despreaders, the updater and the integrator are each behind a clock gate, and
+an SRAM is enabled only in a cycle that accesses it. In idle only the clock
+trunk to the gates, the sequencer's counters and the register interface
+toggle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Port use
+     - Word
+   * - Weights
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - ``LANES`` per partition
+     - A: corrector read, every valid cycle. B: init, updater read and write,
+       window access
+     - ``{wr, wi}``
+   * - Correlation
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - ``ceil(LANES/2)`` per partition
+     - Read on even edges, write three edges later, sweep reads, posted window
+       reads
+     - lane ``2j`` in [31:0], lane ``2j+1`` in [63:32]
+   * - Chip integrals
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 2, top
+     - A: read, B: write
+     - ``{gi, gq}``
+   * - Reference
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 1, top
+     - Read on even edges, write three edges later, sweep reads, posted window
+       reads
+     - ``{ri, rq}``
+
+At ``LANES = 4`` the design has 27 macros. The two-port macro has no collision
+handling, so a port-B write never meets a port-A read of the same address in
+one cycle; the write waits one cycle instead. The updater's latency from its
+port-B read to its write is 1 or 2 modulo 4, so that its writes, and a write
+delayed by a collision, never land on a read slot. The read clock-to-output is
+up to 5.45 ns at the slow corner, or 6.18 ns with the derates, so every DOUT
+bit is captured by a flop at its pin with no logic in between. The DLY pins are
+tied to 1, every byte mask to all ones and the BIST inputs inactive.
+
+SRAM contents are undefined at power-up. Each partition writes unity weights
+in 256 cycles from its own reset release, with port A idle, and then reports a
+registered init-done to the top. Integrals, estimates and the reference need
+no clearing, because the first write of each chip or period overwrites them,
+and a cancelled period is never swept. Scan shift leaves random data in the
+SRAMs, so a sample reset follows any scan test.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Setup / hold uncertainty
+   * - Sample
+     - ``clk_sample``
+     - 6.667 ns
+     - 40 ns
+     - 0.2 / 0.05 ns
+   * - Fabric
+     - ``clk_fabric``
+     - 20 ns, asynchronous to the sample clock
+     - 40 ns
+     - 0.6 / 0.05 ns
+
+The modes are ``func`` and ``shift``. In shift mode ``scan_en`` and
+``test_mode`` are 1, every clock gate is open and every reset is held
+inactive. The scan chains are ten at the top: chains 0 to 7 each pass through
+one partition chain and then part of the top's sample-domain flops, and chains
+8 and 9 hold the fabric-domain flops. Each partition has two chains. A lockup
+latch sits where a chain leaves or enters a partition, because the skew across
+the hierarchy (up to 0.7 ns) exceeds what a direct flop-to-flop shift path
+holds. No chain ends on a synchronizer's first stage.
+
+``rst_sample_n`` is the main reset. It is asserted asynchronously and released
+through a ``reset_sync`` in the sample domain. Each partition receives the
+synchronized reset as a registered input and retimes it locally, so its
+release comes two cycles after the top's.
+
+``rst_fabric_n`` is asserted asynchronously and released synchronously to
+``clk_fabric`` by the system, and it resets ``ahb_slave`` and the request half
+of the bridge directly. The slave therefore answers from the first cycle after
+the release, and no transfer is accepted while the logic behind the port is in
+reset. Its release is timed against ``clk_fabric``.
+
+The register map lives in the sample domain. The fabric side holds only the
+AHB protocol and the request half of the bridge. An access crosses as a
+four-phase handshake: the fabric side raises a request level with address,
+write data and direction held stable, the sample side carries out the access
+and raises an acknowledge level with the read data and response held stable,
+and both levels then return to zero. Both levels reset to zero, the address
+and data flops have no reset, and a new request is raised only while the
+synchronized acknowledge is 0, so a reset on either side never creates or
+repeats an access. After its reset the sample half answers a request that it
+has not seen fall with ERROR and does not carry it out. The fabric side reads
+one synchronized sample-ready level; while it is 0, every access ends with
+ERROR and is not carried out, and an access in flight when it falls ends with
+ERROR. Crossing paths get ``set_max_delay`` of one sample period.
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does
+   * - ``rst_sample_n`` alone
+     - Every register of the sample domain returns to its default, every
+       period ends without being counted, the weights are written to unity
+       again, corrected-output valid drops until init-done, and the fabric
+       side answers ERROR from the time it sees sample-ready fall until the
+       sample side is back. An access in flight ends with ERROR.
+   * - ``rst_fabric_n`` alone
+     - The AHB slave and the request half return to idle. Configuration,
+       weights and calibration are untouched. An access that had already
+       reached the sample side is carried out there, and its response is lost.
+
+Floorplan
+---------
+
+The four partitions are horizontal slabs stacked from south to north, all in
+R0, each spanning the width between the top's west and east columns. The
+element traffic of a partition enters at its west edge, runs along the logic
+band in the middle of the slab and leaves at its east edge, so it never crosses
+an SRAM row at the top, and inside a partition it runs parallel to the rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West column (top)
+     - Input registers, beside their partition's pins
+   * - Partitions P0 to P3
+     - SRAM rows at the north and south edges, logic band between them
+   * - Channels between partitions
+     - Power straps, placement blocked, at most 40 um
+   * - East column (top)
+     - Output registers, broadcast and window distribution, injection
+       registers at the north end
+   * - South strip (top)
+     - Register interface and bridge at the west, reference former in the
+       middle, beam integrator at the east, top SRAMs along its north side
+
+In a partition the north row holds W0, C0 and W1 from west to east with their
+pins facing south (R0). The south row holds W2, C1 and W3 facing north (MX).
+Lanes 0 and 2 sit at the west end under their weight memories, lanes 1 and 3
+at the east end, and the despreaders and the updater in the middle between the
+correlation memories. Every top-facing pin of a partition is on its east edge.
+
+Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5
+and TopMetal1, with Metal5 straps over the SRAMs' Metal4 supply pins. The top
+routes signals on Metal1 to Metal5 and adds TopMetal2 straps for supply. The
+IR-drop limit of 2.5% per rail is split into 1.5% inside a partition and 1.0%
+in the top grid, because the two drops add.
+
+Clock tree
+----------
+
+The sample clock enters at the south strip. The top's trunk runs up the east
+column and balances the four partition clock pins, the two top columns and the
+strip. Each partition's trunk runs west along its band. Trunks are on Metal4
+and Metal5 at twice the minimum width down to the last branch buffers, and the
+clock gates sit just below the trunk. Every SRAM clock pin is clocked 0.3 to
+0.4 ns ahead of its DOUT capture flops. Skew is measured over every
+sample-domain clock pin, SRAMs included, and held to 0.7 ns across the
+hierarchy by flat timing.
+
+Long-life set-up
+----------------
+
+The set-up is generated at build time from the installed kit and only
+tightens it: late cell derates of 1.05 x 1.08 = 1.134, early derates of 0.95,
+a further 0.97 on early data paths at the fast corner, maximum transition of
+0.6 ns on data nets and 0.35 ns on clock nets, and clock trunks on Metal4 and
+Metal5 at twice the minimum width.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+   * - Cells
+     - 25,000 per partition and 17,000 at the top, 117,000 placed
+   * - Macro area
+     - 571,430 um2 per partition, 242,022 um2 at the top, 2.53 mm2 in all
+   * - SRAM read
+     - 5.39 ns x 1.134 = 6.11 ns, plus 0.29 ns capture setup, 0.2 ns
+       uncertainty and 0.05 ns of leaf clock: 6.65 of 6.667 ns. The 0.3 to
+       0.4 ns clock advance gives the margin
+   * - Latency
+     - 8 cycles of 9
+   * - IR drop
+     - 1.5% partition, 1.0% top
+   * - Idle power
+     - standard cells only, at most 15% of the sustained workload's

@@ -335,14 +335,24 @@ That is ``w' = w + 2^-(MU+14) * w * conj(r) * (r - e)`` with ``w`` in raw
 units. The ``conj(r)`` term keeps the array's common gain, because the errors
 ``r - e`` sum to zero over the lanes. The loop gain per sweep is about
 ``2^-(MU+14) * |r|^2``, and we choose ``MU`` so that it is near 1/16 (for
-``|r| = 1024``, ``MU = 10``). ``MU`` is taken from the period's working set at
-the start of the sweep.
+``|r| = 4096``, ``MU = 14``). ``MU`` is taken from the period's working set at
+the start of the sweep. Keep ``|r|`` in the thousands with the shifts: at
+``|r|`` near 1,024 the estimate noise is too small to spread the ties of the
+mean's rounding, and the common gain drifted 5.8% in 4,000 sweeps in the
+reference model at 30 dB.
 
 A lane that is disabled in ``LANE_ENABLE``, or is the anchor lane while
 ``ANCHOR.ENABLE`` is 1, keeps its weights. A disabled lane is also left out of
 ``S`` and ``n``, so one dead front end does not pull the good elements down.
 The anchor lane stays in the mean, so the array's common response settles at
 the anchor's response and rounding cannot walk it away.
+
+The anchor must be enabled in operation. ``R(n)`` is not exact for ``n`` of 6,
+10, 12 and 14, so exact halves of ``S*a/n`` always round the same way there,
+and without the anchor the common response fell to 0.84 of its start in
+10,000 sweeps at ``n = 12`` in the reference model. With the anchor, a large
+initial spread converges more slowly (650 sweeps to 1% at 16 lanes, against
+65 without it), because the common response also moves to the anchor's.
 
 The sweep does one update per cycle with the lanes taken in turn: lane ``k``
 in cycle ``4m + k`` for subband ``m``, four slots per subband at every

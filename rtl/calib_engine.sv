@@ -1,0 +1,626 @@
+// Calibration engine top level: port registers, four element-group partitions and the top units.
+// Element traffic is registered at the west edge, corrected in the partitions and registered
+// again at the east edge, eight cycles in all. Every signal to the partitions leaves a register
+// here or in the sequencer, and the partitions' window replies are registered on the way back.
+module calib_engine #(
+  parameter int LANES = 4
+) (
+  input  logic                    clk_sample,
+  input  logic                    clk_fabric,
+  input  logic                    rst_sample_n,
+  input  logic                    rst_fabric_n,
+  input  logic [4*LANES*24-1:0]   elem_in_data,
+  input  logic                    elem_in_valid,
+  input  logic                    elem_in_sof,
+  output logic [4*LANES*28-1:0]   corr_out_data,
+  output logic                    corr_out_valid,
+  output logic                    corr_out_sof,
+  input  logic [31:0]             cal_beam_data,
+  input  logic                    cal_beam_valid,
+  output logic [4*LANES-1:0]      inj_chip,
+  output logic                    inj_enable,
+  input  logic                    ahb_hsel,
+  input  logic [31:0]             ahb_haddr,
+  input  logic [1:0]              ahb_htrans,
+  input  logic                    ahb_hwrite,
+  input  logic [2:0]              ahb_hsize,
+  input  logic [2:0]              ahb_hburst,
+  input  logic [3:0]              ahb_hprot,
+  input  logic                    ahb_hmastlock,
+  input  logic                    ahb_hready,
+  input  logic [31:0]             ahb_hwdata,
+  output logic [31:0]             ahb_hrdata,
+  output logic                    ahb_hreadyout,
+  output logic                    ahb_hresp,
+  input  logic                    scan_en,
+  input  logic                    test_mode,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [9:0]              scan_in,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [9:0]              scan_out
+);
+
+  localparam int ELEMENTS = 4 * LANES;
+  localparam int IN_BITS  = 24 * LANES;
+  localparam int OUT_BITS = 28 * LANES;
+
+  logic clk;
+  logic test_enable;
+
+  assign clk         = clk_sample;
+  assign test_enable = scan_en | test_mode;
+
+  // Chains are stitched in the layout flow.
+  assign scan_out = 10'd0;
+
+  // Sample reset
+  logic       rst_n;
+  logic [3:0] group_rst_q;
+  logic [3:0] group_rst_n;
+
+  reset_sync u_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_sample_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_n)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_rst_q <= 4'b0000;
+    end else begin
+      group_rst_q <= 4'b1111;
+    end
+  end
+
+  // Shift mode keeps the partitions out of reset whatever the chains shift through these flops.
+  assign group_rst_n = group_rst_q | {4{test_mode}};
+
+  // West input registers
+  // Each partition has its own valid and start of frame, placed beside its pins, and the
+  // sequencer has one more; they all take the same port in the same cycle.
+  logic [3:0]         elem_valid_q;
+  logic [3:0]         elem_sof_q;
+  logic               seq_valid_q;
+  logic               seq_sof_q;
+  logic [3:0]         west_clk;
+
+  for (genvar p = 0; p < 4; p++) begin : g_west
+    clock_gate u_west_gate (
+      .clk         (clk),
+      .enable      (elem_in_valid),
+      .test_enable (test_enable),
+      .gated_clk   (west_clk[p])
+    );
+
+    logic [IN_BITS-1:0] elem_data_q;
+
+    always_ff @(posedge west_clk[p]) begin
+      elem_data_q <= elem_in_data[IN_BITS*p +: IN_BITS];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      elem_valid_q <= 4'b0000;
+      elem_sof_q   <= 4'b0000;
+      seq_valid_q  <= 1'b0;
+      seq_sof_q    <= 1'b0;
+    end else begin
+      elem_valid_q <= {4{elem_in_valid}};
+      elem_sof_q   <= {4{elem_in_sof}};
+      seq_valid_q  <= elem_in_valid;
+      seq_sof_q    <= elem_in_sof;
+    end
+  end
+
+  // Beam input register
+  logic [31:0] beam_data_q;
+  logic        beam_valid_q;
+
+  always_ff @(posedge clk) begin
+    beam_data_q <= cal_beam_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beam_valid_q <= 1'b0;
+    end else begin
+      beam_valid_q <= cal_beam_valid;
+    end
+  end
+
+  // Register interface
+  logic        fab_req;
+  logic        fab_write;
+  logic [15:0] fab_addr;
+  logic [31:0] fab_wdata;
+  logic        fab_done;
+  logic [31:0] fab_rdata;
+  logic        fab_error;
+  logic        fab_sample_ready;
+  logic        reg_req;
+  logic        reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        reg_error;
+
+  // Fabric reset held inactive in shift mode, like every other reset
+  logic        ahb_rst_n;
+
+  assign ahb_rst_n = rst_fabric_n | test_mode;
+
+  ahb_slave u_ahb_slave (
+    .clk              (clk_fabric),
+    .rst_n            (ahb_rst_n),
+    .ahb_hsel         (ahb_hsel),
+    .ahb_haddr        (ahb_haddr),
+    .ahb_htrans       (ahb_htrans),
+    .ahb_hwrite       (ahb_hwrite),
+    .ahb_hsize        (ahb_hsize),
+    .ahb_hburst       (ahb_hburst),
+    .ahb_hprot        (ahb_hprot),
+    .ahb_hmastlock    (ahb_hmastlock),
+    .ahb_hready       (ahb_hready),
+    .ahb_hwdata       (ahb_hwdata),
+    .ahb_hrdata       (ahb_hrdata),
+    .ahb_hreadyout    (ahb_hreadyout),
+    .ahb_hresp        (ahb_hresp),
+    .fab_req          (fab_req),
+    .fab_write        (fab_write),
+    .fab_addr         (fab_addr),
+    .fab_wdata        (fab_wdata),
+    .fab_done         (fab_done),
+    .fab_rdata        (fab_rdata),
+    .fab_error        (fab_error),
+    .fab_sample_ready (fab_sample_ready)
+  );
+
+  register_bridge u_register_bridge (
+    .clk_fabric       (clk_fabric),
+    .rst_fabric_n     (rst_fabric_n),
+    .clk_sample       (clk),
+    .rst_sample_n     (rst_n),
+    .test_mode        (test_mode),
+    .fab_req          (fab_req),
+    .fab_write        (fab_write),
+    .fab_addr         (fab_addr),
+    .fab_wdata        (fab_wdata),
+    .fab_done         (fab_done),
+    .fab_rdata        (fab_rdata),
+    .fab_error        (fab_error),
+    .fab_sample_ready (fab_sample_ready),
+    .reg_req          (reg_req),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata),
+    .reg_error        (reg_error)
+  );
+
+  logic                  cfg_inject;
+  logic                  cfg_update;
+  logic [7:0]            cfg_chip_frames;
+  logic [7:0]            cfg_guard;
+  logic [7:0]            cfg_subband_delay;
+  logic [3:0]            cfg_chip_delay;
+  logic [3:0]            cfg_int_shift;
+  logic [3:0]            cfg_pre_shift;
+  logic [4:0]            cfg_mu;
+  logic [ELEMENTS-1:0]   cfg_lane_enable;
+  logic [3:0]            cfg_anchor_lane;
+  logic                  cfg_anchor_enable;
+  logic [5*ELEMENTS-1:0] cfg_rows;
+  logic                  stat_period_active;
+  logic                  stat_measuring;
+  logic                  stat_sweep_busy;
+  logic                  stat_measured_pulse;
+  logic                  stat_cancelled_pulse;
+  logic                  stat_sweep_pulse;
+  logic                  init_done_all;
+  logic [3:0]            window_req;
+  logic                  window_write;
+  logic [1:0]            window_lane;
+  logic [7:0]            window_addr;
+  logic [31:0]           window_wdata;
+  logic [3:0]            window_ack_q;
+  logic [4*32-1:0]       window_rdata_q;
+  logic [3:0]            estimate_req;
+  logic [1:0]            estimate_lane;
+  logic [7:0]            estimate_addr;
+  logic [3:0]            estimate_ack_q;
+  logic [4*32-1:0]       estimate_rdata_q;
+  logic                  ref_read_req;
+  logic [7:0]            ref_read_addr;
+  logic                  ref_read_ack;
+  logic [31:0]           ref_read_data;
+
+  control_registers #(
+    .LANES (LANES)
+  ) u_control_registers (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .reg_req              (reg_req),
+    .reg_write            (reg_write),
+    .reg_addr             (reg_addr),
+    .reg_wdata            (reg_wdata),
+    .reg_ack              (reg_ack),
+    .reg_rdata            (reg_rdata),
+    .reg_error            (reg_error),
+    .cfg_inject           (cfg_inject),
+    .cfg_update           (cfg_update),
+    .cfg_chip_frames      (cfg_chip_frames),
+    .cfg_guard            (cfg_guard),
+    .cfg_subband_delay    (cfg_subband_delay),
+    .cfg_chip_delay       (cfg_chip_delay),
+    .cfg_int_shift        (cfg_int_shift),
+    .cfg_pre_shift        (cfg_pre_shift),
+    .cfg_mu               (cfg_mu),
+    .cfg_lane_enable      (cfg_lane_enable),
+    .cfg_anchor_lane      (cfg_anchor_lane),
+    .cfg_anchor_enable    (cfg_anchor_enable),
+    .cfg_rows             (cfg_rows),
+    .stat_period_active   (stat_period_active),
+    .stat_measuring       (stat_measuring),
+    .stat_sweep_busy      (stat_sweep_busy),
+    .stat_measured_pulse  (stat_measured_pulse),
+    .stat_cancelled_pulse (stat_cancelled_pulse),
+    .stat_sweep_pulse     (stat_sweep_pulse),
+    .init_done_all        (init_done_all),
+    .mem_req              (window_req),
+    .mem_write            (window_write),
+    .mem_lane             (window_lane),
+    .mem_addr             (window_addr),
+    .mem_wdata            (window_wdata),
+    .mem_ack              (window_ack_q),
+    .mem_rdata            (window_rdata_q),
+    .mem_est_req          (estimate_req),
+    .mem_est_lane         (estimate_lane),
+    .mem_est_addr         (estimate_addr),
+    .mem_est_ack          (estimate_ack_q),
+    .mem_est_rdata        (estimate_rdata_q),
+    .ref_read_req         (ref_read_req),
+    .ref_read_addr        (ref_read_addr),
+    .ref_read_ack         (ref_read_ack),
+    .ref_read_data        (ref_read_data)
+  );
+
+  // Sequencer
+  logic                code_period_start;
+  logic [4:0]          code_chip;
+  logic                code_sign_load;
+  logic                beam_take;
+  logic                beam_first;
+  logic                beam_bank;
+  logic [7:0]          beam_subband;
+  logic [3:0]          int_shift;
+  logic                read_issue;
+  logic                read_bank;
+  logic [7:0]          read_subband;
+  logic                sweep_read;
+  logic [7:0]          sweep_subband;
+  logic [ELEMENTS-1:0] reference_lane_enable;
+  logic                bcast_busy;
+  logic                bcast_capture;
+  logic                bcast_valid;
+  logic                bcast_mode;
+  logic                bcast_first;
+  logic [7:0]          bcast_subband;
+  logic [4:0]          bcast_chip;
+  logic [3:0]          bcast_preshift;
+  logic [4:0]          bcast_mu;
+  logic [ELEMENTS-1:0] bcast_hold;
+
+  sequencer #(
+    .LANES (LANES)
+  ) u_sequencer (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .in_valid              (seq_valid_q),
+    .in_sof                (seq_sof_q),
+    .beam_valid            (beam_valid_q),
+    .cfg_inject            (cfg_inject),
+    .cfg_update            (cfg_update),
+    .cfg_chip_frames       (cfg_chip_frames),
+    .cfg_guard             (cfg_guard),
+    .cfg_subband_delay     (cfg_subband_delay),
+    .cfg_chip_delay        (cfg_chip_delay),
+    .cfg_int_shift         (cfg_int_shift),
+    .cfg_pre_shift         (cfg_pre_shift),
+    .cfg_mu                (cfg_mu),
+    .cfg_lane_enable       (cfg_lane_enable),
+    .cfg_anchor_lane       (cfg_anchor_lane),
+    .cfg_anchor_enable     (cfg_anchor_enable),
+    .stat_period_active    (stat_period_active),
+    .stat_measuring        (stat_measuring),
+    .stat_sweep_busy       (stat_sweep_busy),
+    .stat_measured_pulse   (stat_measured_pulse),
+    .stat_cancelled_pulse  (stat_cancelled_pulse),
+    .stat_sweep_pulse      (stat_sweep_pulse),
+    .code_period_start     (code_period_start),
+    .code_chip             (code_chip),
+    .code_sign_load        (code_sign_load),
+    .beam_take             (beam_take),
+    .beam_first            (beam_first),
+    .beam_bank             (beam_bank),
+    .beam_subband          (beam_subband),
+    .int_shift             (int_shift),
+    .read_issue            (read_issue),
+    .read_bank             (read_bank),
+    .read_subband          (read_subband),
+    .sweep_read            (sweep_read),
+    .sweep_subband         (sweep_subband),
+    .reference_lane_enable (reference_lane_enable),
+    .bcast_busy            (bcast_busy),
+    .bcast_capture         (bcast_capture),
+    .bcast_valid           (bcast_valid),
+    .bcast_mode            (bcast_mode),
+    .bcast_first           (bcast_first),
+    .bcast_subband         (bcast_subband),
+    .bcast_chip            (bcast_chip),
+    .bcast_preshift        (bcast_preshift),
+    .bcast_mu              (bcast_mu),
+    .bcast_hold            (bcast_hold)
+  );
+
+  // Beam integrator and reference former
+  logic [31:0]         bcast_data_q;
+  logic [31:0]         integral_word;
+  logic [31:0]         reference_word;
+  logic [ELEMENTS-1:0] code_sign;
+
+  beam_integrator u_beam_integrator (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_enable  (test_enable),
+    .beam_data    (beam_data_q),
+    .beam_take    (beam_take),
+    .beam_first   (beam_first),
+    .beam_bank    (beam_bank),
+    .beam_subband (beam_subband),
+    .int_shift    (int_shift),
+    .read_issue   (read_issue),
+    .read_bank    (read_bank),
+    .read_subband (read_subband),
+    .read_word    (integral_word)
+  );
+
+  reference_former #(
+    .LANES (LANES)
+  ) u_reference_former (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_enable    (test_enable),
+    .bcast_valid    (bcast_valid),
+    .bcast_mode     (bcast_mode),
+    .bcast_first    (bcast_first),
+    .bcast_subband  (bcast_subband),
+    .bcast_preshift (bcast_preshift),
+    .bcast_data     (bcast_data_q),
+    .bcast_busy     (bcast_busy),
+    .code_sign      (code_sign),
+    .lane_enable    (reference_lane_enable),
+    .sweep_read     (sweep_read),
+    .sweep_subband  (sweep_subband),
+    .sweep_word     (reference_word),
+    .ref_read_req   (ref_read_req),
+    .ref_read_addr  (ref_read_addr),
+    .ref_read_ack   (ref_read_ack),
+    .ref_read_data  (ref_read_data)
+  );
+
+  // Broadcast data register
+  logic        bcast_clk;
+
+  clock_gate u_bcast_gate (
+    .clk         (clk),
+    .enable      (bcast_capture),
+    .test_enable (test_enable),
+    .gated_clk   (bcast_clk)
+  );
+
+  always_ff @(posedge bcast_clk) begin
+    bcast_data_q <= bcast_mode ? reference_word : integral_word;
+  end
+
+  // Code rows
+  logic [5*ELEMENTS-1:0] code_rows_q;
+
+  always_ff @(posedge clk) begin
+    code_rows_q <= cfg_rows;
+  end
+
+  // Window requests to the partitions
+  logic [3:0]  window_req_q;
+  logic [3:0]  estimate_req_q;
+  logic        window_write_q;
+  logic [1:0]  window_lane_q;
+  logic [7:0]  window_addr_q;
+  logic [31:0] window_wdata_q;
+  logic [1:0]  estimate_lane_q;
+  logic [7:0]  estimate_addr_q;
+  logic        request_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_req_q   <= 4'b0000;
+      estimate_req_q <= 4'b0000;
+    end else begin
+      window_req_q   <= window_req;
+      estimate_req_q <= estimate_req;
+    end
+  end
+
+  // The request fields only change with a request and stay put until its reply, so they are
+  // reloaded whenever either kind of request passes.
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (|window_req || |estimate_req),
+    .test_enable (test_enable),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    window_write_q  <= window_write;
+    window_lane_q   <= window_lane;
+    window_addr_q   <= window_addr;
+    window_wdata_q  <= window_wdata;
+    estimate_lane_q <= estimate_lane;
+    estimate_addr_q <= estimate_addr;
+  end
+
+  // Window replies
+  logic [3:0]      window_ack;
+  logic [4*32-1:0] window_rdata;
+  logic [3:0]      estimate_ack;
+  logic [4*32-1:0] estimate_rdata;
+  logic            reply_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_ack_q   <= 4'b0000;
+      estimate_ack_q <= 4'b0000;
+    end else begin
+      window_ack_q   <= window_ack;
+      estimate_ack_q <= estimate_ack;
+    end
+  end
+
+  clock_gate u_reply_gate (
+    .clk         (clk),
+    .enable      (|window_ack || |estimate_ack),
+    .test_enable (test_enable),
+    .gated_clk   (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk) begin
+    window_rdata_q   <= window_rdata;
+    estimate_rdata_q <= estimate_rdata;
+  end
+
+  // Partitions
+  logic [OUT_BITS-1:0] lane_out_data [4];
+  logic [3:0]          lane_out_valid;
+  logic [3:0]          lane_out_sof;
+  logic [3:0]          mem_init_done;
+  logic [ELEMENTS-1:0] code_inj;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [1:0]          group_scan_out [4];
+  // verilator lint_on UNUSEDSIGNAL
+
+  for (genvar p = 0; p < 4; p++) begin : g_group
+    element_group #(
+      .LANES (LANES)
+    ) u_group (
+      .clk_sample        (clk),
+      .rst_n             (group_rst_n[p]),
+      .scan_en           (scan_en),
+      .test_mode         (test_mode),
+      .scan_in           (scan_in[2*p +: 2]),
+      .scan_out          (group_scan_out[p]),
+      .lane_in_data      (g_west[p].elem_data_q),
+      .lane_in_valid     (elem_valid_q[p]),
+      .lane_in_sof       (elem_sof_q[p]),
+      .lane_out_data     (lane_out_data[p]),
+      .lane_out_valid    (lane_out_valid[p]),
+      .lane_out_sof      (lane_out_sof[p]),
+      .bcast_data        (bcast_data_q),
+      .bcast_valid       (bcast_valid),
+      .bcast_mode        (bcast_mode),
+      .bcast_first       (bcast_first),
+      .bcast_subband     (bcast_subband),
+      .bcast_chip        (bcast_chip),
+      .bcast_preshift    (bcast_preshift),
+      .bcast_mu          (bcast_mu),
+      .bcast_hold        (bcast_hold[LANES*p +: LANES]),
+      .code_rows         (code_rows_q[5*LANES*p +: 5*LANES]),
+      .code_period_start (code_period_start),
+      .code_chip         (code_chip),
+      .code_sign_load    (code_sign_load),
+      .code_inj          (code_inj[LANES*p +: LANES]),
+      .code_sign         (code_sign[LANES*p +: LANES]),
+      .mem_req           (window_req_q[p]),
+      .mem_write         (window_write_q),
+      .mem_lane          (window_lane_q),
+      .mem_addr          (window_addr_q),
+      .mem_wdata         (window_wdata_q),
+      .mem_ack           (window_ack[p]),
+      .mem_rdata         (window_rdata[32*p +: 32]),
+      .mem_est_req       (estimate_req_q[p]),
+      .mem_est_lane      (estimate_lane_q),
+      .mem_est_addr      (estimate_addr_q),
+      .mem_est_ack       (estimate_ack[p]),
+      .mem_est_rdata     (estimate_rdata[32*p +: 32]),
+      .mem_init_done     (mem_init_done[p])
+    );
+  end
+
+  // Init done
+  logic [3:0] init_done_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_done_q <= 4'b0000;
+    end else begin
+      init_done_q <= mem_init_done;
+    end
+  end
+
+  assign init_done_all = &init_done_q;
+
+  // East output registers
+  logic                corr_valid_q;
+  logic                corr_sof_q;
+  logic [3:0]          east_clk;
+
+  for (genvar p = 0; p < 4; p++) begin : g_east
+    clock_gate u_east_gate (
+      .clk         (clk),
+      .enable      (lane_out_valid[p]),
+      .test_enable (test_enable),
+      .gated_clk   (east_clk[p])
+    );
+
+    logic [OUT_BITS-1:0] corr_data_q;
+
+    always_ff @(posedge east_clk[p]) begin
+      corr_data_q <= lane_out_data[p];
+    end
+
+    assign corr_out_data[OUT_BITS*p +: OUT_BITS] = corr_data_q;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corr_valid_q <= 1'b0;
+      corr_sof_q   <= 1'b0;
+    end else begin
+      corr_valid_q <= (&lane_out_valid) && init_done_all;
+      corr_sof_q   <= (&lane_out_sof) && init_done_all;
+    end
+  end
+
+  assign corr_out_valid = corr_valid_q;
+  assign corr_out_sof   = corr_sof_q;
+
+  // Injection registers
+  logic [ELEMENTS-1:0] inj_chip_q;
+  logic                inj_enable_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inj_chip_q   <= '0;
+      inj_enable_q <= 1'b0;
+    end else begin
+      inj_chip_q   <= code_inj;
+      inj_enable_q <= cfg_inject;
+    end
+  end
+
+  assign inj_chip   = inj_chip_q;
+  assign inj_enable = inj_enable_q;
+
+endmodule

@@ -1,0 +1,316 @@
+// Array-mean reference: despreads every broadcast chip integral with the sum S of the enabled
+// lanes' chip signs and accumulates t = rne(S * a * R(n), 16) into the reference memory, where
+// a is the pre-shifted integral and R(n) = round(65536 / n) for n enabled lanes. The memory is
+// single-port, so each word is read on one edge and written three edges later; chip 0 writes
+// without reading. In the sweep it reads r(m) for the broadcast bus, and posted register reads
+// take any edge that is left free.
+module reference_former #(
+  parameter int LANES = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_enable,
+
+  // Broadcast bus, as the partitions see it
+  input  logic                  bcast_valid,
+  input  logic                  bcast_mode,
+  input  logic                  bcast_first,
+  input  logic [7:0]            bcast_subband,
+  input  logic [3:0]            bcast_preshift,
+  input  logic [31:0]           bcast_data,
+  input  logic                  bcast_busy,
+
+  // Chip signs of every element and the lanes in the mean
+  input  logic [4*LANES-1:0]    code_sign,
+  input  logic [4*LANES-1:0]    lane_enable,
+
+  // Sweep readout
+  input  logic                  sweep_read,
+  input  logic [7:0]            sweep_subband,
+  output logic [31:0]           sweep_word,
+
+  // Posted register reads
+  input  logic                  ref_read_req,
+  input  logic [7:0]            ref_read_addr,
+  output logic                  ref_read_ack,
+  output logic [31:0]           ref_read_data
+);
+
+  localparam int ELEMENTS = 4 * LANES;
+
+  function automatic logic [16:0] reciprocal(input logic [4:0] count);
+    case (count)
+      5'd1:    return 17'd65536;
+      5'd2:    return 17'd32768;
+      5'd3:    return 17'd21845;
+      5'd4:    return 17'd16384;
+      5'd5:    return 17'd13107;
+      5'd6:    return 17'd10923;
+      5'd7:    return 17'd9362;
+      5'd8:    return 17'd8192;
+      5'd9:    return 17'd7282;
+      5'd10:   return 17'd6554;
+      5'd11:   return 17'd5958;
+      5'd12:   return 17'd5461;
+      5'd13:   return 17'd5041;
+      5'd14:   return 17'd4681;
+      5'd15:   return 17'd4369;
+      5'd16:   return 17'd4096;
+      default: return 17'd0;
+    endcase
+  endfunction
+
+  function automatic logic [4:0] popcount(input logic [ELEMENTS-1:0] bits);
+    logic [4:0] total;
+    total = 5'd0;
+    for (int k = 0; k < ELEMENTS; k++) begin
+      total = total + 5'(bits[k]);
+    end
+    return total;
+  endfunction
+
+  // Round to nearest, ties to even, dropping 16 bits
+  function automatic logic [17:0] round_even(input logic [33:0] value);
+    logic [17:0] quotient;
+    quotient = value[33:16];
+    if (value[15] && ((|value[14:0]) || quotient[0])) begin
+      quotient = quotient + 18'd1;
+    end
+    return quotient;
+  endfunction
+
+  // Posted request, held while the clock is stopped
+  logic       post_pending;
+  logic [7:0] post_addr;
+  logic       post_issue;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      post_pending <= 1'b0;
+      post_addr    <= 8'd0;
+    end else if (ref_read_req) begin
+      post_pending <= 1'b1;
+      post_addr    <= ref_read_addr;
+    end else if (post_issue) begin
+      post_pending <= 1'b0;
+    end
+  end
+
+  // Clock gate
+  logic       request;
+  logic [3:0] hold_count;
+  logic       datapath_clk;
+
+  assign request = bcast_busy || bcast_valid || sweep_read || post_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_count <= 4'd0;
+    end else if (request) begin
+      hold_count <= 4'd15;
+    end else if (hold_count != 4'd0) begin
+      hold_count <= hold_count - 4'd1;
+    end
+  end
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (request || hold_count != 4'd0),
+    .test_enable (test_enable),
+    .gated_clk   (datapath_clk)
+  );
+
+  // Code sum and scale
+  // code_scale = S * R(n) = n * R(n) - negatives * 2 * R(n), built in three stages. The lane
+  // enables are delayed to match the two registers that the chip signs pass (the partition's and
+  // ours), so S and n change together when a new period's chip 0 begins.
+  logic [ELEMENTS-1:0] sign_q;
+  logic [ELEMENTS-1:0] enable_delay [2];
+  logic [4:0]          negative_count;
+  logic [17:0]         double_scale;
+  logic [17:0]         full_scale     [2];
+  logic [17:0]         negative_scale;
+  logic [17:0]         code_scale;
+
+  always_ff @(posedge datapath_clk) begin
+    sign_q          <= code_sign;
+    enable_delay[0] <= lane_enable;
+    enable_delay[1] <= enable_delay[0];
+    negative_count  <= popcount(sign_q & enable_delay[1]);
+    double_scale    <= {reciprocal(popcount(enable_delay[1])), 1'b0};
+    full_scale[0]   <= 18'(popcount(enable_delay[1])) * 18'(reciprocal(popcount(enable_delay[1])));
+    full_scale[1]   <= full_scale[0];
+    negative_scale  <= 18'(negative_count) * double_scale;
+    code_scale      <= full_scale[1] - negative_scale;
+  end
+
+  // Word pipeline
+  // Stage 5 holds the word when it meets code_scale: at CHIP_FRAMES = 2 the last word of a chip
+  // and the first of the next are two cycles apart, and code_scale changes between them.
+  localparam int DEPTH = 9;
+
+  logic [DEPTH:1] stage_valid;
+  logic [DEPTH:1] stage_first;
+  logic [7:0]     stage_subband [1:DEPTH];
+  logic [31:0]    stage_term    [1:5];
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      stage_first <= '0;
+    end else begin
+      stage_valid <= {stage_valid[DEPTH-1:1], bcast_valid && !bcast_mode};
+      stage_first <= {stage_first[DEPTH-1:1], bcast_first};
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    stage_subband[1] <= bcast_subband;
+    stage_term[1]    <= {16'($signed(bcast_data[31:16]) >>> bcast_preshift),
+                         16'($signed(bcast_data[15:0]) >>> bcast_preshift)};
+    for (int i = 2; i <= DEPTH; i++) begin
+      stage_subband[i] <= stage_subband[i-1];
+    end
+    for (int i = 2; i <= 5; i++) begin
+      stage_term[i] <= stage_term[i-1];
+    end
+  end
+
+  // Multiply
+  // Partial products of 6-bit slices of code_scale (stage 6), two adds (stages 7 and 8) and the
+  // rounding (stage 9).
+  logic signed [22:0] slice_product [2][3];
+  logic signed [29:0] partial_sum   [2];
+  logic signed [22:0] top_product   [2];
+  logic signed [33:0] product       [2];
+  logic        [17:0] term          [2];
+
+  always_ff @(posedge datapath_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      slice_product[p][0] <= $signed(stage_term[5][16*p +: 16]) * $signed({1'b0, code_scale[5:0]});
+      slice_product[p][1] <= $signed(stage_term[5][16*p +: 16]) * $signed({1'b0, code_scale[11:6]});
+      slice_product[p][2] <= $signed(stage_term[5][16*p +: 16]) * $signed(code_scale[17:12]);
+      partial_sum[p]      <= (30'(slice_product[p][1]) <<< 6) + 30'(slice_product[p][0]);
+      top_product[p]      <= slice_product[p][2];
+      product[p]          <= (34'(top_product[p]) <<< 12) + 34'(partial_sum[p]);
+      term[p]             <= round_even(product[p]);
+    end
+  end
+
+  // Memory slots
+  // Stage 6 issues the read of a word (edge b+8 for a bus word in cycle b) and stage 9 its write
+  // (edge b+11); with words on every other cycle these land on opposite edges.
+  logic        ram_en;
+  logic        ram_write;
+  logic [7:0]  ram_addr;
+  logic [31:0] ram_wdata;
+  logic [31:0] ram_rdata;
+  logic        despread_read;
+  logic        despread_write;
+  logic [31:0] ram_q;
+  logic [15:0] sum_high;
+  logic [15:0] sum_low;
+
+  assign despread_read  = stage_valid[6] && !stage_first[6];
+  assign despread_write = stage_valid[9];
+  assign post_issue     = post_pending && !despread_read && !despread_write && !sweep_read;
+
+  assign sum_high = stage_first[9] ? term[1][15:0] : ram_q[31:16] + term[1][15:0];
+  assign sum_low  = stage_first[9] ? term[0][15:0] : ram_q[15:0] + term[0][15:0];
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_en    <= 1'b0;
+      ram_write <= 1'b0;
+      ram_addr  <= 8'd0;
+    end else begin
+      ram_en    <= despread_write || despread_read || sweep_read || post_issue;
+      ram_write <= despread_write;
+      if (despread_write) begin
+        ram_addr <= stage_subband[9];
+      end else if (despread_read) begin
+        ram_addr <= stage_subband[6];
+      end else if (sweep_read) begin
+        ram_addr <= sweep_subband;
+      end else if (post_issue) begin
+        ram_addr <= post_addr;
+      end
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (despread_write) begin
+      ram_wdata <= {sum_high, sum_low};
+    end
+  end
+
+  sram_1p_256x32 u_reference_memory (
+    .clk   (datapath_clk),
+    .en    (ram_en),
+    .write (ram_write),
+    .addr  (ram_addr),
+    .wdata (ram_wdata),
+    .rdata (ram_rdata)
+  );
+
+  // DOUT capture
+  logic ram_read_done;
+  logic capture_clk;
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_read_done <= 1'b0;
+    end else begin
+      ram_read_done <= ram_en && !ram_write;
+    end
+  end
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (ram_read_done),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    ram_q <= ram_rdata;
+  end
+
+  assign sweep_word = ram_q;
+
+  // Posted read return
+  logic [3:1] post_stage;
+  logic       return_clk;
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      post_stage <= '0;
+    end else begin
+      post_stage <= {post_stage[2:1], post_issue};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_read_ack <= 1'b0;
+    end else begin
+      ref_read_ack <= post_stage[3];
+    end
+  end
+
+  clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (post_stage[3]),
+    .test_enable (test_enable),
+    .gated_clk   (return_clk)
+  );
+
+  always_ff @(posedge return_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_read_data <= 32'd0;
+    end else begin
+      ref_read_data <= ram_q;
+    end
+  end
+
+endmodule

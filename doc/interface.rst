@@ -308,10 +308,13 @@ except where the table says otherwise.
      - Partition scan chains; ``scan_out`` is 0 before stitching
 
 Broadcast timing. In integral mode ``bcast_valid`` is 1 at most every other
-cycle, once for each subband in order, and ``bcast_chip``, ``bcast_first`` and
-``bcast_preshift`` are stable from 8 cycles before the first word of a chip to
-its last. ``code_sign_load`` comes at least 8 cycles before chip 0's first
-word. In reference mode the word for subband ``m`` comes exactly at cycle
+cycle, once for each subband in order. ``bcast_chip``, ``bcast_first`` and
+``bcast_preshift`` change only in a cycle without a word, and are stable from
+at least one cycle before the first word of a chip to its last. When the bus
+is free they change 8 cycles ahead. At ``CHIP_FRAMES = 2`` the broadcast is
+continuous and the lead is one cycle, so the partition takes the header and
+``code_sign`` with each word. ``code_sign_load`` comes with chip 0's header,
+which is harmless because every row's chip 0 sign is +1. In reference mode the word for subband ``m`` comes exactly at cycle
 ``T0 + 4m`` of the sweep, and ``bcast_mu`` and ``bcast_hold`` are stable from
 ``T0`` until 64 cycles after the last word.
 

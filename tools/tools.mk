@@ -1,0 +1,21 @@
+# Tool command lines for the Makefile
+
+GATESYN  ?= gatesyn
+LAYPNR   ?= laypnr -no_init -no_splash -threads 8 -exit
+OPENROAD ?= env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 8 -exit
+POPPY    ?= poppy
+EQCHECK  ?= eqcheck
+
+# Synthesis of one level: $(call synthesize,TOP,FILES,SDC,NETLIST,BLACKBOXES,MACRO_LIBS)
+# Reports go to reports/ and the log to logs/ beside the netlist.
+synthesize = mkdir -p $(dir $(4))reports $(dir $(4))logs && \
+	env SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_SDC_DIR='$(SDC_HELPER_DIR)' \
+	SYNTH_NETLIST='$(4)' SYNTH_REPORT_DIR='$(dir $(4))reports' \
+	SYNTH_BLACKBOXES='$(5)' SYNTH_LIBS='$(SLOW_CELL_LIB) $(SLOW_SRAM_LIBS) $(6)' \
+	SYNTH_TECH_LEF='$(TECH_LEF)' SYNTH_LEFS='$(CELL_LEF)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_THREADS=8 $(GATESYN) tools/synth.tcl > $(dir $(4))logs/synth.log 2>&1 \
+	|| { tail -20 $(dir $(4))logs/synth.log; false; }
+
+# One layout stage: $(call layout,LEVEL,SCRIPT,LOG)
+layout = $(LAYPNR) -log $(BUILD)/$(1)/logs/$(3).log $(2) > /dev/null \
+	|| { tail -30 $(BUILD)/$(1)/logs/$(3).log; false; }

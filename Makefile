@@ -1,0 +1,139 @@
+# Avens-CAL build
+
+include tools/tools.mk
+
+# One layout run at a time, so that no more than 8 threads run.
+.NOTPARALLEL:
+
+BUILD    ?= build
+FLOW     := flow
+PDK_REF  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Kit views, the platform's where it has them, as sign-off reads them
+kit_view = $(firstword $(wildcard $(PLATFORM)/$(1)/$(2).$(1)) $(PDK_REF)/$(3)/$(1)/$(2).$(1))
+TECH_LEF       := $(call kit_view,lef,sg13g2_tech,sg13g2_stdcell)
+CELL_LEF       := $(call kit_view,lef,sg13g2_stdcell,sg13g2_stdcell)
+SLOW_CELL_LIB  := $(call kit_view,lib,sg13g2_stdcell_slow_1p08V_125C,sg13g2_stdcell)
+SRAMS          := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SLOW_SRAM_LIBS := $(foreach m,$(SRAMS),$(call kit_view,lib,$(m)_slow_1p08V_125C,sg13g2_sram))
+SRAM_LEFS      := $(foreach m,$(SRAMS),$(call kit_view,lef,$(m),sg13g2_sram))
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
+
+# Sources in dependency order
+RTL_DIR ?= rtl
+PARTITION_MODULES := sync_2ff reset_sync clock_gate sram_2p_256x32 sram_1p_256x64 sram_1p_256x32 \
+	code_generator lane_corrector lane_despreader lms_updater element_group
+TOP_MODULES := $(PARTITION_MODULES) beam_integrator reference_former sequencer control_registers \
+	register_bridge ahb_slave calib_engine
+element_group_FILES ?= $(foreach m,$(PARTITION_MODULES),$(RTL_DIR)/$(m).sv)
+calib_engine_FILES  ?= $(foreach m,$(TOP_MODULES),$(RTL_DIR)/$(m).sv)
+
+# Constraints
+element_group_SDC ?= constraints/element_group.func.sdc
+calib_engine_SDC  ?= constraints/calib_engine.func.sdc
+SDC_HELPER_DIR    ?= /opt/signoff
+
+PARTITION := $(BUILD)/element_group
+TOP       := $(BUILD)/calib_engine
+PARTITION_VIEWS := $(PARTITION)/element_group.lef $(foreach corner,slow typ fast,$(PARTITION)/element_group_$(corner).lib)
+
+# Stage environment: $(call stage_env,LEVEL)
+stage_env = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=$(FLOW) NETLIST=$(BUILD)/$(1)/synth.v \
+	SDC_FILE=$($(1)_SDC) PARTITION_DIR=$(PARTITION)
+
+.PHONY: all synth floorplan pdn place views picture check-floorplan derive-die \
+	synth-element_group floorplan-element_group pdn-element_group place-element_group views-element_group picture-element_group \
+	synth-calib_engine floorplan-calib_engine pdn-calib_engine place-calib_engine picture-calib_engine doc-picture clean
+
+all: place picture
+
+synth: synth-element_group synth-calib_engine
+floorplan: floorplan-element_group floorplan-calib_engine
+pdn: pdn-element_group pdn-calib_engine
+place: place-element_group place-calib_engine
+views: views-element_group
+picture: picture-element_group picture-calib_engine
+
+synth-element_group: $(PARTITION)/synth.v
+floorplan-element_group: $(PARTITION)/floorplan.odb
+pdn-element_group: $(PARTITION)/pdn.odb
+place-element_group: $(PARTITION)/place.odb
+views-element_group: $(PARTITION_VIEWS)
+picture-element_group: $(PARTITION)/element_group_placed.png
+
+synth-calib_engine: $(TOP)/synth.v
+floorplan-calib_engine: $(TOP)/floorplan.odb
+pdn-calib_engine: $(TOP)/pdn.odb
+place-calib_engine: $(TOP)/place.odb
+picture-calib_engine: $(TOP)/calib_engine_placed.png
+doc-picture: doc/images/calib_engine_placed.png
+
+# Synthesis
+# The top is synthesized against the partition's timing view, in which
+# element_group is a library cell.
+$(PARTITION)/synth.v: $(element_group_FILES) $(element_group_SDC) tools/synth.tcl
+	$(call synthesize,element_group,$(element_group_FILES),$(element_group_SDC),$@,,)
+
+$(TOP)/synth.v: $(calib_engine_FILES) $(calib_engine_SDC) tools/synth.tcl $(PARTITION)/element_group_slow.lib
+	$(call synthesize,calib_engine,$(calib_engine_FILES),$(calib_engine_SDC),$@,element_group,$(PARTITION)/element_group_slow.lib)
+
+# Die from the first synthesis
+# The top is counted with the partition as a black box, before any view of it
+# exists. The result is committed and frozen with the RTL.
+derive-die: $(PARTITION)/synth.v
+	$(call synthesize,calib_engine,$(calib_engine_FILES),$(calib_engine_SDC),$(TOP)/first/synth.v,element_group,)
+	python3 scripts/derive_die.py --partition-netlist $(PARTITION)/synth.v \
+		--top-netlist $(TOP)/first/synth.v --liberty $(SLOW_CELL_LIB) \
+		--lef $(CELL_LEF) $(foreach f,$(SRAM_LEFS),--lef $(f)) --output $(FLOW)/die.tcl
+
+# Layout stages
+FLOW_COMMON := $(FLOW)/settings.tcl $(FLOW)/die.tcl $(wildcard $(FLOW)/common/*.tcl)
+
+define level_stages
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/synth.v $(FLOW)/$(1)/floorplan.tcl $(FLOW_COMMON)
+	mkdir -p $(BUILD)/$(1)/logs
+	$$(call stage_env,$(1)) $$(call layout,$(1),$(FLOW)/$(1)/floorplan.tcl,floorplan)
+
+$(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/floorplan.odb $(FLOW)/$(1)/pdn.tcl
+	$$(call stage_env,$(1)) $$(call layout,$(1),$(FLOW)/$(1)/pdn.tcl,pdn)
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/pdn.odb $(FLOW)/$(1)/place.tcl $(FLOW)/common/place.tcl
+	$$(call stage_env,$(1)) $$(call layout,$(1),$(FLOW)/$(1)/place.tcl,place)
+endef
+$(foreach level,element_group calib_engine,$(eval $(call level_stages,$(level))))
+
+$(TOP)/floorplan.odb: $(PARTITION_VIEWS)
+
+# Partition views, one corner a session
+$(PARTITION)/element_group.lef: $(PARTITION)/place.odb $(FLOW)/element_group/views.tcl
+	$(call stage_env,element_group) VIEW=abstract CORNER=slow \
+		$(call layout,element_group,$(FLOW)/element_group/views.tcl,abstract)
+
+$(PARTITION)/element_group_%.lib: $(PARTITION)/place.odb $(FLOW)/element_group/views.tcl
+	$(call stage_env,element_group) VIEW=timing CORNER=$* \
+		$(call layout,element_group,$(FLOW)/element_group/views.tcl,timing_$*)
+
+# Pictures
+$(PARTITION)/element_group_placed.png: $(PARTITION)/place.odb $(FLOW)/picture.tcl
+	$(call stage_env,element_group) IMAGE=$@ IMAGE_WIDTH=2000 $(OPENROAD) $(FLOW)/picture.tcl > $(PARTITION)/logs/picture.log 2>&1
+
+$(TOP)/calib_engine_placed.png: $(TOP)/place.odb $(FLOW)/picture.tcl
+	$(call stage_env,calib_engine) IMAGE=$@ IMAGE_WIDTH=2000 $(OPENROAD) $(FLOW)/picture.tcl > $(TOP)/logs/picture.log 2>&1
+
+doc/images/calib_engine_placed.png: $(TOP)/place.odb $(FLOW)/picture.tcl
+	mkdir -p $(@D)
+	$(call stage_env,calib_engine) IMAGE=$@ IMAGE_WIDTH=600 $(OPENROAD) $(FLOW)/picture.tcl > $(TOP)/logs/doc_picture.log 2>&1
+
+# Floorplan check of the placed levels
+# Both levels are checked before the target fails.
+check-floorplan: $(PARTITION)/place.odb $(TOP)/place.odb
+	@status=0; for level in element_group calib_engine; do \
+		env LEVEL=$$level BUILD_DIR=$(BUILD)/$$level FLOW_DIR=$(FLOW) PARTITION_DIR=$(PARTITION) \
+		$(OPENROAD) scripts/floorplan_check.tcl > $(BUILD)/$$level/reports/floorplan_check.rpt 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL)|^floorplan check' $(BUILD)/$$level/reports/floorplan_check.rpt \
+			|| tail -5 $(BUILD)/$$level/reports/floorplan_check.rpt; \
+	done; exit $$status
+
+clean:
+	rm -rf $(PARTITION) $(TOP)

@@ -1,0 +1,46 @@
+# Top power grid: rails, TopMetal1 and TopMetal2 straps fed at the die
+# edges, joined to the partitions' TopMetal1 pins and to the memories
+
+source $::env(FLOW_DIR)/settings.tcl
+source $flow_dir/common/design.tcl
+
+read_libraries slow
+read_db $build_dir/floorplan.odb
+
+# Supply connections
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
+  -core_offsets 4.5
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_strap_pitch \
+  -offset [expr {$tm1_strap_pitch / 2.0}] -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width -pitch $tm2_strap_pitch \
+  -offset [expr {$tm2_strap_pitch / 2.0}] -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Partitions
+# Their supply pins are the TopMetal1 straps of their own grid, which the top
+# joins from its TopMetal2 straps.
+define_pdn_grid -name partitions -macro -cells $partition_master -halo 0.0 -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+# Memory grid
+define_pdn_grid -name memories -macro -cells {RM_IHPSG13_.*} -halo 0.0 -voltage_domains CORE
+add_pdn_stripe -grid memories -layer $macro_strap_layer -width $macro_strap_width \
+  -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2.0}]
+add_pdn_connect -grid memories -layers {Metal4 Metal5}
+add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
+
+pdngen
+
+save_stage pdn

@@ -1,0 +1,117 @@
+# Shared procedures of the layout stages
+
+proc read_libraries {corner} {
+  global tech_lef cell_lef sram_masters cell_corner sram_corner
+  global level partition_master partition_dir
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $sram_masters {
+    read_lef [kit_view lef $master]
+  }
+  read_liberty [kit_view lib $cell_corner($corner)]
+  foreach master $sram_masters {
+    read_liberty [kit_view lib ${master}_$sram_corner($corner)]
+  }
+  if {$level ne $partition_master} {
+    read_lef $partition_dir/$partition_master.lef
+    read_liberty $partition_dir/${partition_master}_$corner.lib
+  }
+}
+
+# The constraints read the long-life set-up, whose hold derate follows the
+# corner of the session.
+proc read_constraints {corner} {
+  set ::LONGLIFE_ROLE $corner
+  read_sdc $::env(SDC_FILE)
+}
+
+proc load_stage {stage corner} {
+  global build_dir platform_dir
+  read_libraries $corner
+  read_db $build_dir/$stage.odb
+  read_constraints $corner
+  source $platform_dir/setRC.tcl
+}
+
+proc save_stage {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb
+  write_def $build_dir/$stage.def
+}
+
+# Instances of a master, ordered by the index in their names
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_by_index $found]
+}
+
+proc name_index {inst} {
+  set digits [regexp -all -inline {[0-9]+} [$inst getName]]
+  return [expr {[llength $digits] ? [lindex $digits 0] : 0}]
+}
+
+proc compare_by_index {a b} {
+  return [expr {[name_index $a] - [name_index $b]}]
+}
+
+proc master_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+proc place_fixed {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+}
+
+# Placement blockage with an optional density cap (0 blocks fully)
+proc block_placement {x1 y1 x2 y2 {max_density 0}} {
+  if {$x2 <= $x1 || $y2 <= $y1} {
+    return
+  }
+  if {$max_density > 0} {
+    create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $max_density
+  } else {
+    create_blockage -region [list $x1 $y1 $x2 $y2]
+  }
+}
+
+# Ports of a group in their bus order
+proc ports_matching {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return [lsort -dictionary -unique $names]
+}
+
+# Stacks pin groups along a stretch of one edge, each in a share of the
+# stretch that follows its pin count, in the order given.
+proc place_pin_groups {edge begin end groups} {
+  set total 0
+  foreach group $groups {
+    incr total [llength [ports_matching $group]]
+  }
+  if {$total == 0} {
+    return
+  }
+  set position $begin
+  foreach group $groups {
+    set names [ports_matching $group]
+    if {![llength $names]} {
+      continue
+    }
+    set length [expr {($end - $begin) * [llength $names] / double($total)}]
+    set region [format "%s:%.2f-%.2f" $edge $position [expr {$position + $length}]]
+    set_io_pin_constraint -pin_names $names -region $region
+    set position [expr {$position + $length}]
+  }
+}

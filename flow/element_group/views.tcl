@@ -1,0 +1,21 @@
+# Partition views for the top: abstract LEF, and one timing model a session
+
+source $::env(FLOW_DIR)/settings.tcl
+source $flow_dir/common/design.tcl
+
+set corner $::env(CORNER)
+read_libraries $corner
+read_db $build_dir/place.odb
+
+if {$::env(VIEW) eq "abstract"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+  exit
+}
+
+# The model is written without the constraints' driving cells, which it
+# would otherwise count into every arc.
+set ::NO_DRIVING_CELL 1
+read_constraints $corner
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib

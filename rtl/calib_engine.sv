@@ -571,6 +571,19 @@ module calib_engine #(
 
   assign init_done_all = &init_done_q;
 
+  // Init state carried along the corrector pipeline
+  // A sample that entered before init-done got no weight read, so its valid
+  // is masked by the init state that it saw at the partition input.
+  logic [5:0] weighted_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weighted_q <= '0;
+    end else begin
+      weighted_q <= {weighted_q[4:0], init_done_all};
+    end
+  end
+
   // East output registers
   logic                corr_valid_q;
   logic                corr_sof_q;
@@ -598,8 +611,8 @@ module calib_engine #(
       corr_valid_q <= 1'b0;
       corr_sof_q   <= 1'b0;
     end else begin
-      corr_valid_q <= (&lane_out_valid) && init_done_all;
-      corr_sof_q   <= (&lane_out_sof) && init_done_all;
+      corr_valid_q <= (&lane_out_valid) && weighted_q[5];
+      corr_sof_q   <= (&lane_out_sof) && weighted_q[5];
     end
   end
 

@@ -22,7 +22,7 @@ SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
 
 # Sources in dependency order
 RTL_DIR ?= rtl
-PARTITION_MODULES := sync_2ff reset_sync clock_gate sram_2p_256x32 sram_1p_256x64 sram_1p_256x32 \
+PARTITION_MODULES := calib_pkg sync_2ff reset_sync clock_gate sram_2p_256x32 sram_1p_256x64 sram_1p_256x32 \
 	code_generator lane_corrector lane_despreader lms_updater element_group
 TOP_MODULES := $(PARTITION_MODULES) beam_integrator reference_former sequencer control_registers \
 	register_bridge ahb_slave calib_engine
@@ -98,8 +98,12 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/synth.v $(FLOW)/$(1)/floorplan.tcl $(
 $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/floorplan.odb $(FLOW)/$(1)/pdn.tcl
 	$$(call stage_env,$(1)) $$(call layout,$(1),$(FLOW)/$(1)/pdn.tcl,pdn)
 
-$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/pdn.odb $(FLOW)/$(1)/place.tcl $(FLOW)/common/place.tcl
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/pdn.odb $(FLOW)/$(1)/place.tcl $(FLOW)/common/place.tcl \
+		$(FLOW)/$(1)/scan_chains.tcl
 	$$(call stage_env,$(1)) $$(call layout,$(1),$(FLOW)/$(1)/place.tcl,place)
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb $(FLOW)/$(1)/cts.tcl $(FLOW)/common/cts.tcl
+	$$(call stage_env,$(1)) $$(call layout,$(1),$(FLOW)/$(1)/cts.tcl,cts)
 endef
 $(foreach level,element_group calib_engine,$(eval $(call level_stages,$(level))))
 

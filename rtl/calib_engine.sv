@@ -3,7 +3,7 @@
 // again at the east edge, eight cycles in all. Every signal to the partitions leaves a register
 // here or in the sequencer, and the partitions' window replies are registered on the way back.
 module calib_engine #(
-  parameter int LANES = 4
+  parameter int LANES = calib_pkg::LANES
 ) (
   input  logic                    clk_sample,
   input  logic                    clk_fabric,
@@ -512,9 +512,7 @@ module calib_engine #(
   // verilator lint_on UNUSEDSIGNAL
 
   for (genvar p = 0; p < 4; p++) begin : g_group
-    element_group #(
-      .LANES (LANES)
-    ) u_group (
+    element_group u_group (
       .clk_sample        (clk),
       .rst_n             (group_rst_n[p]),
       .scan_en           (scan_en),

@@ -4,7 +4,7 @@
 // left free, the register window. Each pair of lanes shares a correlation memory, which is read on
 // a broadcast edge and written three edges later, and which serves posted reads when it is idle.
 module element_group #(
-  parameter int LANES = 4
+  parameter int LANES = calib_pkg::LANES
 ) (
   input  logic                  clk_sample,
   input  logic                  rst_n,

@@ -63,10 +63,13 @@ for lanes in $lanes_list; do
   rm -rf "$run_dir"
   mkdir -p "$run_dir"
 
+  # The sizing parameter lives in the package, so each run gets its own copy.
+  sed "s/localparam int LANES = [0-9]*;/localparam int LANES = $lanes;/" "$rtl_dir/calib_pkg.sv" > "$run_dir/calib_pkg.sv"
+
   start=$(date +%s%N)
   verilator --binary --timing -j 4 --threads 1 -Wno-SPECIFYIGN --timescale 1ns/1ps -DFUNCTIONAL \
     --top-module lanes_tb -GLANES="$lanes" --Mdir "$run_dir/obj" "$work/kit.vlt" \
-    "${models[@]}" "${sources[@]}" "$root/tb/lanes_tb.sv" > "$run_dir/build.log" 2>&1
+    "${models[@]}" "$run_dir/calib_pkg.sv" "${sources[@]}" "$root/tb/lanes_tb.sv" > "$run_dir/build.log" 2>&1
   build_status=$?
   middle=$(date +%s%N)
   build_time=$(elapsed "$start" "$middle")

@@ -146,11 +146,14 @@ four partitions have finished their weight initialization.
    * - 3
      - Lane register, weight captured at DOUT
      - At the lane's weight memory
-   * - 4, 5
-     - Multiply: partial products, then final add and complex combine
+   * - 4
+     - Complex multiply, products summed in one stage
+     - Lane
+   * - 5
+     - Round and saturate
      - Lane
    * - 6
-     - Round and saturate
+     - Lane output register
      - Lane
    * - 7
      - Partition output register

@@ -1,7 +1,7 @@
 // One lane of weight correction. Each valid sample is multiplied by its subband's complex weight in
-// two stages, eight 12x8 partial products first and their shifted sums next, then rounded half up
-// at bit 13 and saturated to 14 bits. Every stage has its own clock gate and loads only when the
-// sample entering it is valid, so an idle lane holds still and never passes garbage downstream.
+// a single stage that forms both products and their sum, then rounded half up at bit 13 and saturated
+// to 14 bits, and held one more stage to keep the pipeline depth. Every stage has its own clock gate
+// and loads only when the sample entering it is valid, so an idle lane holds still.
 module lane_corrector (
   input  logic        clk,
   input  logic        test_enable,
@@ -32,42 +32,17 @@ module lane_corrector (
     weight_q <= weight_dout;
   end
 
-  // Partial products
   logic signed [11:0] xi;
   logic signed [11:0] xq;
-  logic signed [7:0]  wr_high;
-  logic signed [7:0]  wi_high;
-  logic signed [8:0]  wr_low;
-  logic signed [8:0]  wi_low;
+  logic signed [15:0] wr;
+  logic signed [15:0] wi;
 
-  assign xi      = sample_q[23:12];
-  assign xq      = sample_q[11:0];
-  assign wr_high = weight_q[31:24];
-  assign wi_high = weight_q[15:8];
-  assign wr_low  = {1'b0, weight_q[23:16]};
-  assign wi_low  = {1'b0, weight_q[7:0]};
+  assign xi = sample_q[23:12];
+  assign xq = sample_q[11:0];
+  assign wr = weight_q[31:16];
+  assign wi = weight_q[15:0];
 
-  logic signed [19:0] xi_wr_high_q;
-  logic signed [19:0] xi_wr_low_q;
-  logic signed [19:0] xq_wi_high_q;
-  logic signed [19:0] xq_wi_low_q;
-  logic signed [19:0] xi_wi_high_q;
-  logic signed [19:0] xi_wi_low_q;
-  logic signed [19:0] xq_wr_high_q;
-  logic signed [19:0] xq_wr_low_q;
-
-  always_ff @(posedge stage_clk[1]) begin
-    xi_wr_high_q <= xi * wr_high;
-    xi_wr_low_q  <= xi * wr_low;
-    xq_wi_high_q <= xq * wi_high;
-    xq_wi_low_q  <= xq * wi_low;
-    xi_wi_high_q <= xi * wi_high;
-    xi_wi_low_q  <= xi * wi_low;
-    xq_wr_high_q <= xq * wr_high;
-    xq_wr_low_q  <= xq * wr_low;
-  end
-
-  // Final add and complex combine
+  // Complex product
   // Bits below 12 cannot change the rounding at bit 13 once the sum is formed, so they are dropped here.
   // verilator lint_off UNUSEDSIGNAL
   logic signed [28:0] yi_sum;
@@ -76,10 +51,10 @@ module lane_corrector (
   logic signed [16:0] yi_q;
   logic signed [16:0] yq_q;
 
-  assign yi_sum = ((29'(xi_wr_high_q) - 29'(xq_wi_high_q)) <<< 8) + 29'(xi_wr_low_q) - 29'(xq_wi_low_q);
-  assign yq_sum = ((29'(xi_wi_high_q) + 29'(xq_wr_high_q)) <<< 8) + 29'(xi_wi_low_q) + 29'(xq_wr_low_q);
+  assign yi_sum = 29'(xi * wr) - 29'(xq * wi);
+  assign yq_sum = 29'(xi * wi) + 29'(xq * wr);
 
-  always_ff @(posedge stage_clk[2]) begin
+  always_ff @(posedge stage_clk[1]) begin
     yi_q <= yi_sum[28:12];
     yq_q <= yq_sum[28:12];
   end
@@ -97,8 +72,15 @@ module lane_corrector (
     return rounded[13:0];
   endfunction
 
+  logic [27:0] rounded_q;
+
+  always_ff @(posedge stage_clk[2]) begin
+    rounded_q <= {round_saturate(yi_q), round_saturate(yq_q)};
+  end
+
+  // Output hold
   always_ff @(posedge stage_clk[3]) begin
-    result <= {round_saturate(yi_q), round_saturate(yq_q)};
+    result <= rounded_q;
   end
 
 endmodule

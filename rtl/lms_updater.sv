@@ -1,8 +1,8 @@
 // Complex LMS weight updater, shared by the partition's lanes and taken by one lane per cycle.
 // Each reference word r(m) starts four slots, one per lane, that form d = r - e, p = conj(r) * d,
-// q = sat18(rnd(p, MU)) and w' = sat16(w + rnd(w * q, 14)) in seven stages, every multiply split
-// into partial products and a final sum. A slot asks for its weight on port B two edges after it
-// starts and writes the result five edges after that read, so a write never meets a read slot.
+// q = sat18(rnd(p, MU)) and w' = sat16(w + rnd(w * q, 14)) in seven stages, with each complex
+// product formed whole in one stage. A slot asks for its weight on port B two edges after it starts
+// and writes the result five edges after that read, so a write never meets a read slot.
 module lms_updater #(
   parameter int LANES = 4
 ) (
@@ -140,44 +140,24 @@ module lms_updater #(
     s1_di <= $signed(reference_q[15:0]) - $signed(estimate[15:0]);
   end
 
-  // Stage 2: partial products of conj(r) * d
-  logic signed [7:0]  rr_high;
-  logic signed [7:0]  ri_high;
-  logic signed [8:0]  rr_low;
-  logic signed [8:0]  ri_low;
-
-  assign rr_high = s1_rr[15:8];
-  assign ri_high = s1_ri[15:8];
-  assign rr_low  = {1'b0, s1_rr[7:0]};
-  assign ri_low  = {1'b0, s1_ri[7:0]};
-
-  logic signed [24:0] rr_dr_high_q;
-  logic signed [24:0] rr_dr_low_q;
-  logic signed [24:0] ri_di_high_q;
-  logic signed [24:0] ri_di_low_q;
-  logic signed [24:0] rr_di_high_q;
-  logic signed [24:0] rr_di_low_q;
-  logic signed [24:0] ri_dr_high_q;
-  logic signed [24:0] ri_dr_low_q;
-
-  always_ff @(posedge datapath_clk) begin
-    rr_dr_high_q <= rr_high * s1_dr;
-    rr_dr_low_q  <= rr_low * s1_dr;
-    ri_di_high_q <= ri_high * s1_di;
-    ri_di_low_q  <= ri_low * s1_di;
-    rr_di_high_q <= rr_high * s1_di;
-    rr_di_low_q  <= rr_low * s1_di;
-    ri_dr_high_q <= ri_high * s1_dr;
-    ri_dr_low_q  <= ri_low * s1_dr;
-  end
-
-  // Stage 3: p = conj(r) * d
+  // Stage 2: p = conj(r) * d
   logic signed [33:0] pr_q;
   logic signed [33:0] pi_q;
 
   always_ff @(posedge datapath_clk) begin
-    pr_q <= ((34'(rr_dr_high_q) + 34'(ri_di_high_q)) <<< 8) + 34'(rr_dr_low_q) + 34'(ri_di_low_q);
-    pi_q <= ((34'(rr_di_high_q) - 34'(ri_dr_high_q)) <<< 8) + 34'(rr_di_low_q) - 34'(ri_dr_low_q);
+    pr_q <= 34'(s1_rr * s1_dr) + 34'(s1_ri * s1_di);
+    pi_q <= 34'(s1_rr * s1_di) - 34'(s1_ri * s1_dr);
+  end
+
+  // Stage 3: p delay
+  // The scaling is kept at stage 4 behind this plain delay, so it uses mu_q as it stands at that
+  // edge, also when a reset clears MU in the middle of a sweep.
+  logic signed [33:0] s3_pr;
+  logic signed [33:0] s3_pi;
+
+  always_ff @(posedge datapath_clk) begin
+    s3_pr <= pr_q;
+    s3_pi <= pi_q;
   end
 
   // Stage 4: q = sat18(rnd(p, MU))
@@ -196,49 +176,34 @@ module lms_updater #(
     return rounded[17:0];
   endfunction
 
+  logic signed [17:0] qr;
+  logic signed [17:0] qi;
+
+  assign qr = scale(s3_pr, mu_q);
+  assign qi = scale(s3_pi, mu_q);
+
   logic signed [17:0] qr_q;
   logic signed [17:0] qi_q;
 
   always_ff @(posedge datapath_clk) begin
-    qr_q <= scale(pr_q, mu_q);
-    qi_q <= scale(pi_q, mu_q);
+    qr_q <= qr;
+    qi_q <= qi;
   end
 
-  // Stage 5: partial products of w * q
-  logic [31:0]       weight;
-  logic signed [7:0] wr_high;
-  logic signed [7:0] wi_high;
-  logic signed [8:0] wr_low;
-  logic signed [8:0] wi_low;
-
-  assign weight  = weight_slots[32*lane_tag[4] +: 32];
-  assign wr_high = weight[31:24];
-  assign wi_high = weight[15:8];
-  assign wr_low  = {1'b0, weight[23:16]};
-  assign wi_low  = {1'b0, weight[7:0]};
-
-  logic signed [25:0] wr_qr_high_q;
-  logic signed [25:0] wr_qr_low_q;
-  logic signed [25:0] wi_qi_high_q;
-  logic signed [25:0] wi_qi_low_q;
-  logic signed [25:0] wr_qi_high_q;
-  logic signed [25:0] wr_qi_low_q;
-  logic signed [25:0] wi_qr_high_q;
-  logic signed [25:0] wi_qr_low_q;
+  // Stage 5: weight select
+  logic [31:0]        weight;
   logic signed [15:0] s5_wr;
   logic signed [15:0] s5_wi;
+  logic signed [17:0] s5_qr;
+  logic signed [17:0] s5_qi;
+
+  assign weight = weight_slots[32*lane_tag[4] +: 32];
 
   always_ff @(posedge datapath_clk) begin
-    wr_qr_high_q <= wr_high * qr_q;
-    wr_qr_low_q  <= wr_low * qr_q;
-    wi_qi_high_q <= wi_high * qi_q;
-    wi_qi_low_q  <= wi_low * qi_q;
-    wr_qi_high_q <= wr_high * qi_q;
-    wr_qi_low_q  <= wr_low * qi_q;
-    wi_qr_high_q <= wi_high * qr_q;
-    wi_qr_low_q  <= wi_low * qr_q;
-    s5_wr        <= weight[31:16];
-    s5_wi        <= weight[15:0];
+    s5_wr <= weight[31:16];
+    s5_wi <= weight[15:0];
+    s5_qr <= qr_q;
+    s5_qi <= qi_q;
   end
 
   // Stage 6: w + rnd(w * q, 14), as one sum
@@ -250,10 +215,8 @@ module lms_updater #(
   logic signed [20:0] wr_next_q;
   logic signed [20:0] wi_next_q;
 
-  assign wr_sum = ((35'(wr_qr_high_q) - 35'(wi_qi_high_q)) <<< 8) + 35'(wr_qr_low_q) - 35'(wi_qi_low_q)
-                  + 35'sd8192 + (35'(s5_wr) <<< 14);
-  assign wi_sum = ((35'(wr_qi_high_q) + 35'(wi_qr_high_q)) <<< 8) + 35'(wr_qi_low_q) + 35'(wi_qr_low_q)
-                  + 35'sd8192 + (35'(s5_wi) <<< 14);
+  assign wr_sum = 35'(s5_wr * s5_qr) - 35'(s5_wi * s5_qi) + 35'sd8192 + (35'(s5_wr) <<< 14);
+  assign wi_sum = 35'(s5_wr * s5_qi) + 35'(s5_wi * s5_qr) + 35'sd8192 + (35'(s5_wi) <<< 14);
 
   always_ff @(posedge datapath_clk) begin
     wr_next_q <= wr_sum[34:14];

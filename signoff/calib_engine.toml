@@ -1,0 +1,116 @@
+include = "signoff/calib_engine.limits.toml"
+design = "designs/calib_engine.json"
+patience = 4
+
+# Hand-off views of the partition. An early run before they exist can point
+# this at an empty folder with -D.
+[vars]
+partition_views = "build/element_group"
+
+[files]
+synth = "build/calib_engine/synth.v"
+def = "build/calib_engine/final.def"
+gds = "build/calib_engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/calib_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/calib_engine.shift.sdc"]
+
+[timing]
+max_fanout = 8
+max_delay_ns = 6.667
+
+# The fabric reset is released synchronously and timed like the bus.
+[[timing.port]]
+name = "rst_fabric_n"
+modes = ["func"]
+input_ns = [0.0, 9.0]
+
+# Scan ports carry nothing in functional mode but stay timed.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# A quarter of the shift period outside every port, for the tester and pads.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "element_group"
+lef = "$partition_views/element_group.lef"
+gds = "$partition_views/element_group.gds"
+lib = { slow = "$partition_views/element_group_slow.lib", typical = "$partition_views/element_group_typ.lib", fast = "$partition_views/element_group_fast.lib" }
+
+# Register bridge, fabric to sample
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bridge.request"]
+reason = "the request level enters the sample half through u_sync_request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.request_write", "u_register_bridge.request_addr", "u_register_bridge.request_wdata"]
+reason = "held from before the request rises until the access ends, and taken when the synchronized request starts it"
+
+# Register bridge, sample to fabric
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bridge.acknowledge"]
+reason = "the acknowledge level enters the fabric half through u_sync_ack"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bridge.sample_ready"]
+reason = "the sample-ready level enters the fabric half through u_sync_ready"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.response_rdata", "u_register_bridge.response_error"]
+reason = "held while the acknowledge is high, and taken when the synchronized acknowledge or ready selects it"
+
+# Sample reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_sample_n"]
+modes = ["func"]
+reason = "asynchronous outside reset, released through u_reset_sync"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_sample_n"]
+modes = ["shift"]
+reason = "held inactive by case analysis while the chains shift"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, lockup latches and chains are inserted by the layout flow after synthesis"
+
+[power]
+workload = "test=workload,seed=1"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"

@@ -1,0 +1,44 @@
+include = "signoff/element_group.limits.toml"
+design = "designs/element_group.json"
+
+[files]
+synth = "build/element_group/synth.v"
+def = "build/element_group/final.def"
+gds = "build/element_group/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/element_group.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/element_group.shift.sdc"]
+
+[timing]
+max_fanout = 8
+
+# Every port has a top register at the boundary, and 1.0 ns of the
+# path lies outside the partition.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the layout flow after synthesis"
+
+[power]
+workload = "test=workload,seed=1"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"

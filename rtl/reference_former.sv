@@ -121,38 +121,34 @@ module reference_former #(
   );
 
   // Code sum and scale
-  // code_scale = S * R(n) = n * R(n) - negatives * 2 * R(n), built in three stages. The lane
-  // enables are delayed to match the two registers that the chip signs pass (the partition's and
-  // ours), so S and n change together when a new period's chip 0 begins.
+  // code_scale = S * R(n) = n * R(n) - negatives * 2 * R(n) for n enabled lanes, built in two
+  // stages. The lane enables are delayed to match the two registers that the chip signs pass (the
+  // partition's and ours), so S and n change together when a new period's chip 0 begins.
   logic [ELEMENTS-1:0] sign_q;
   logic [ELEMENTS-1:0] enable_delay [2];
+  logic [4:0]          enable_count;
   logic [4:0]          negative_count;
-  logic [17:0]         double_scale;
-  logic [17:0]         full_scale     [2];
-  logic [17:0]         negative_scale;
   logic [17:0]         code_scale;
 
   always_ff @(posedge datapath_clk) begin
     sign_q          <= code_sign;
     enable_delay[0] <= lane_enable;
     enable_delay[1] <= enable_delay[0];
+    enable_count    <= popcount(enable_delay[1]);
     negative_count  <= popcount(sign_q & enable_delay[1]);
-    double_scale    <= {reciprocal(popcount(enable_delay[1])), 1'b0};
-    full_scale[0]   <= 18'(popcount(enable_delay[1])) * 18'(reciprocal(popcount(enable_delay[1])));
-    full_scale[1]   <= full_scale[0];
-    negative_scale  <= 18'(negative_count) * double_scale;
-    code_scale      <= full_scale[1] - negative_scale;
+    code_scale      <= 18'(enable_count) * 18'(reciprocal(enable_count))
+                       - 18'(negative_count) * {reciprocal(enable_count), 1'b0};
   end
 
   // Word pipeline
-  // Stage 5 holds the word when it meets code_scale: at CHIP_FRAMES = 2 the last word of a chip
+  // Stage 4 holds the word when it meets code_scale: at CHIP_FRAMES = 2 the last word of a chip
   // and the first of the next are two cycles apart, and code_scale changes between them.
   localparam int DEPTH = 9;
 
   logic [DEPTH:1] stage_valid;
   logic [DEPTH:1] stage_first;
   logic [7:0]     stage_subband [1:DEPTH];
-  logic [31:0]    stage_term    [1:5];
+  logic [31:0]    stage_term    [1:4];
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -171,29 +167,29 @@ module reference_former #(
     for (int i = 2; i <= DEPTH; i++) begin
       stage_subband[i] <= stage_subband[i-1];
     end
-    for (int i = 2; i <= 5; i++) begin
+    for (int i = 2; i <= 4; i++) begin
       stage_term[i] <= stage_term[i-1];
     end
   end
 
-  // Multiply
-  // Partial products of 6-bit slices of code_scale (stage 6), two adds (stages 7 and 8) and the
-  // rounding (stage 9).
-  logic signed [22:0] slice_product [2][3];
-  logic signed [29:0] partial_sum   [2];
-  logic signed [22:0] top_product   [2];
-  logic signed [33:0] product       [2];
-  logic        [17:0] term          [2];
+  // Multiply and round
+  // The product is rounded as soon as it is formed (stage 5) and only its low 16 bits travel on
+  // to the write at stage 9, because the sum is taken modulo 2^16.
+  logic signed [33:0] product    [2];
+  logic        [17:0] rounded    [2];
+  logic        [31:0] term_stage [5:9];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      product[p] = $signed(stage_term[4][16*p +: 16]) * $signed(code_scale);
+      rounded[p] = round_even(product[p]);
+    end
+  end
 
   always_ff @(posedge datapath_clk) begin
-    for (int p = 0; p < 2; p++) begin
-      slice_product[p][0] <= $signed(stage_term[5][16*p +: 16]) * $signed({1'b0, code_scale[5:0]});
-      slice_product[p][1] <= $signed(stage_term[5][16*p +: 16]) * $signed({1'b0, code_scale[11:6]});
-      slice_product[p][2] <= $signed(stage_term[5][16*p +: 16]) * $signed(code_scale[17:12]);
-      partial_sum[p]      <= (30'(slice_product[p][1]) <<< 6) + 30'(slice_product[p][0]);
-      top_product[p]      <= slice_product[p][2];
-      product[p]          <= (34'(top_product[p]) <<< 12) + 34'(partial_sum[p]);
-      term[p]             <= round_even(product[p]);
+    term_stage[5] <= {rounded[1][15:0], rounded[0][15:0]};
+    for (int i = 6; i <= 9; i++) begin
+      term_stage[i] <= term_stage[i-1];
     end
   end
 
@@ -215,8 +211,8 @@ module reference_former #(
   assign despread_write = stage_valid[9];
   assign post_issue     = post_pending && !despread_read && !despread_write && !sweep_read;
 
-  assign sum_high = stage_first[9] ? term[1][15:0] : ram_q[31:16] + term[1][15:0];
-  assign sum_low  = stage_first[9] ? term[0][15:0] : ram_q[15:0] + term[0][15:0];
+  assign sum_high = stage_first[9] ? term_stage[9][31:16] : ram_q[31:16] + term_stage[9][31:16];
+  assign sum_low  = stage_first[9] ? term_stage[9][15:0] : ram_q[15:0] + term_stage[9][15:0];
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin

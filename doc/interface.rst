@@ -78,7 +78,7 @@ Top-level ports
      - 1
      - east
      - ``clk_sample``
-     - ``elem_in_sof`` 8 cycles later
+     - ``elem_in_sof`` 8 cycles later, also while valid is held low
    * - ``cal_beam_data``
      - in
      - 32

@@ -215,10 +215,12 @@ effect at once.
 Beam alignment
 ~~~~~~~~~~~~~~
 
-``SUBBAND_DELAY`` (SD) is the beamformer's latency in cycles. If ``corr_out``
-carries the sample of frame ``f`` and subband ``s`` at clock edge ``t``, the
-block takes the matching beam sample from ``cal_beam_data`` at edge
-``t + SD``. ``CHIP_DELAY`` (CD, 1 to 15) is the front end's latency in frames:
+``SUBBAND_DELAY`` (SD) is the beamformer's latency in cycles. If the
+beamformer takes the corrected sample of frame ``f`` and subband ``s`` from
+``corr_out`` at clock edge ``t``, the block takes the matching beam sample
+from ``cal_beam_data`` at edge ``t + SD``. For an element sample taken at edge
+``n`` that is edge ``n + 8 + SD``, so ``SD = 0`` stands for a beamformer that
+returns the beam in the same cycle. ``CHIP_DELAY`` (CD, 1 to 15) is the front end's latency in frames:
 the beam of period frame ``f`` carries the injection chip of frame ``f - CD``.
 ``inj_chip`` changes at most 8 cycles after the start of frame of the chip's
 first frame has been taken into the input register, and is stable for the rest

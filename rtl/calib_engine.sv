@@ -610,7 +610,7 @@ module calib_engine #(
       corr_sof_q   <= 1'b0;
     end else begin
       corr_valid_q <= (&lane_out_valid) && weighted_q[5];
-      corr_sof_q   <= (&lane_out_sof) && weighted_q[5];
+      corr_sof_q   <= &lane_out_sof;
     end
   end
 

@@ -251,9 +251,25 @@ module element_group #(
   assign corr_write = despread_pending_q && !corr_read;
   assign est_exists = 32'(mem_est_lane) < LANES;
 
+  // Sweep hold-off for posted reads
+  // The updater takes a reference read's captured estimates over the next four edges, so a posted
+  // read must not reload the capture registers in the three edges after a sweep read.
+  logic [2:0] sweep_block_q;
+  logic       sweep_block;
+
+  assign sweep_block = |sweep_block_q;
+
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
+      sweep_block_q <= '0;
+    end else begin
+      sweep_block_q <= {sweep_block_q[1:0], corr_read && bcast_mode};
+    end
+  end
+
   for (genvar j = 0; j < PAIRS; j++) begin : g_pair
     assign corr_est[j]  = est_pending_q && est_exists && (32'(mem_est_lane[1]) == j)
-                          && !corr_read && !corr_write;
+                          && !corr_read && !corr_write && !sweep_block;
     assign corr_en[j]   = corr_read || corr_write || corr_est[j];
     assign corr_addr[j] = corr_write ? despread_addr_q : (corr_read ? bcast_subband : mem_est_addr);
 

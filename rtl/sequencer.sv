@@ -249,12 +249,12 @@ module sequencer #(
   end
 
   // Beam delay
-  // The beam of period frame CD, subband 0 is in the beam register 7 + SD + 256*CD cycles after
+  // The beam of period frame CD, subband 0 is in the beam register 8 + SD + 256*CD cycles after
   // its start of frame was in the input register; the count covers that less the two cycles
   // spent detecting the start and firing.
   logic [12:0] beam_delay;
 
-  assign beam_delay = {1'b0, cfg_chip_delay, 8'd0} + {5'd0, cfg_subband_delay} + 13'd5;
+  assign beam_delay = {1'b0, cfg_chip_delay, 8'd0} + {5'd0, cfg_subband_delay} + 13'd6;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -54,7 +54,9 @@
       "tb/calib_engine_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/model_sweep"
+    ],
     "plusargs": [
       "+test=workload +seed=1",
       "+test=converge +seed=1",

@@ -42,7 +42,9 @@
       "tb/calib_engine_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/model_sweep"
+    ],
     "instance": "dut.g_group[0].u_group",
     "plusargs": [
       "+test=workload +seed=1",

@@ -1,0 +1,97 @@
+#!/usr/bin/env bash
+# Runs the top-level testbench in Verilator, and with --poppy also in the simulator.
+#   scripts/run_bench.sh [--poppy] [--poppy-only] [--seed N] [--jobs N] [RUN ...]
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+
+runs_all=(workload converge model_case reset_sample reset_fabric breaks midperiod posted_read overflow collide registers lanes)
+seed=1
+jobs=4
+use_verilator=1
+use_poppy=0
+selected=()
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --poppy) use_poppy=1 ;;
+    --poppy-only) use_poppy=1; use_verilator=0 ;;
+    --seed) seed="$2"; shift ;;
+    --jobs) jobs="$2"; shift ;;
+    -h|--help) sed -n '2,3p' "$0"; exit 0 ;;
+    *) selected+=("$1") ;;
+  esac
+  shift
+done
+[ ${#selected[@]} -eq 0 ] && selected=("${runs_all[@]}")
+
+build=build/tb
+mkdir -p "$build"
+sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+# source list
+files=$build/files.f
+{
+  echo +define+FUNCTIONAL
+  echo tb/calib_tb_pkg.sv
+  echo tb/calib_port_checks.sv
+  echo tb/calib_engine_tb.sv
+  ls rtl/*.sv
+  for macro in RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+               RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal; do
+    echo "$sram/$macro.v"
+  done
+  echo "$cells/sg13g2_udp.v"
+  echo "$cells/sg13g2_stdcell.v"
+} > "$files"
+
+period=6.667
+passed=0
+failed=0
+
+# last line of a log, without the simulator's own trailer
+verdict() {
+  grep -v -e '^- ' -e '^%' -e '^$' "$1" | tail -n 1
+}
+
+judge() {
+  local name=$1 log=$2 seconds=$3 tool=$4
+  local last
+  last=$(verdict "$log")
+  if [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
+    passed=$((passed + 1))
+    printf '%-8s %-13s pass  %6.1f s\n' "$tool" "$name" "$seconds"
+  else
+    failed=$((failed + 1))
+    printf '%-8s %-13s FAIL  %6.1f s  (%s)\n' "$tool" "$name" "$seconds" "$log"
+    grep -m 5 -e 'BENCH FAIL' -e '%Error' "$log" | sed 's/^/         /' || true
+  fi
+  grep '^FIGURE' "$log" | sed 's/^/         /' || true
+}
+
+if [ $use_verilator -eq 1 ]; then
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" \
+    --top-module calib_engine_tb -f "$files" -Mdir "$build/verilator" -o calib_engine_tb \
+    > "$build/verilator_build.log" 2>&1 || { tail -n 30 "$build/verilator_build.log"; echo "0 passed, 1 failed"; exit 1; }
+  for name in "${selected[@]}"; do
+    log=$build/verilator_$name.log
+    start=$(date +%s.%N)
+    "$build/verilator/calib_engine_tb" +test="$name" +seed="$seed" +period_ns=$period > "$log" 2>&1 || true
+    end=$(date +%s.%N)
+    judge "$name" "$log" "$(echo "$end - $start" | bc)" verilator
+  done
+fi
+
+if [ $use_poppy -eq 1 ]; then
+  for name in "${selected[@]}"; do
+    log=$build/poppy_$name.log
+    start=$(date +%s.%N)
+    poppy sim -f "$files" --top calib_engine_tb --seed "$seed" --build-threads "$jobs" \
+      +test="$name" +seed="$seed" +period_ns=$period > "$log" 2>&1 || true
+    end=$(date +%s.%N)
+    judge "$name" "$log" "$(echo "$end - $start" | bc)" poppy
+  done
+fi
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

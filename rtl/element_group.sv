@@ -71,6 +71,37 @@ module element_group #(
     .rst_out_n (rst_local_n)
   );
 
+  // Window inputs
+  // The window fields cross the whole top before they reach the far macros, so they are
+  // registered here and the logic behind them starts from a flop.
+  logic        mem_req_q;
+  logic        mem_est_req_q;
+  logic        mem_write_q;
+  logic [1:0]  mem_lane_q;
+  logic [7:0]  mem_addr_q;
+  logic [31:0] mem_wdata_q;
+  logic [1:0]  mem_est_lane_q;
+  logic [7:0]  mem_est_addr_q;
+
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
+      mem_req_q     <= 1'b0;
+      mem_est_req_q <= 1'b0;
+    end else begin
+      mem_req_q     <= mem_req;
+      mem_est_req_q <= mem_est_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mem_write_q    <= mem_write;
+    mem_lane_q     <= mem_lane;
+    mem_addr_q     <= mem_addr;
+    mem_wdata_q    <= mem_wdata;
+    mem_est_lane_q <= mem_est_lane;
+    mem_est_addr_q <= mem_est_addr;
+  end
+
   // Weight initialization
   logic       init_done_q;
   logic [7:0] init_count;
@@ -249,7 +280,7 @@ module element_group #(
 
   assign corr_read  = bcast_valid && (bcast_mode || !bcast_first);
   assign corr_write = despread_pending_q && !corr_read;
-  assign est_exists = 32'(mem_est_lane) < LANES;
+  assign est_exists = 32'(mem_est_lane_q) < LANES;
 
   // Sweep hold-off for posted reads
   // The updater takes a reference read's captured estimates over the next four edges, so a posted
@@ -268,10 +299,10 @@ module element_group #(
   end
 
   for (genvar j = 0; j < PAIRS; j++) begin : g_pair
-    assign corr_est[j]  = est_pending_q && est_exists && (32'(mem_est_lane[1]) == j)
+    assign corr_est[j]  = est_pending_q && est_exists && (32'(mem_est_lane_q[1]) == j)
                           && !corr_read && !corr_write && !sweep_block;
     assign corr_en[j]   = corr_read || corr_write || corr_est[j];
-    assign corr_addr[j] = corr_write ? despread_addr_q : (corr_read ? bcast_subband : mem_est_addr);
+    assign corr_addr[j] = corr_write ? despread_addr_q : (corr_read ? bcast_subband : mem_est_addr_q);
 
     sram_1p_256x64 u_corr_memory (
       .clk   (clk),
@@ -369,7 +400,7 @@ module element_group #(
       est_stage2_q  <= 1'b0;
       mem_est_ack   <= 1'b0;
     end else begin
-      est_pending_q <= mem_est_req || (est_pending_q && !est_issue);
+      est_pending_q <= mem_est_req_q || (est_pending_q && !est_issue);
       est_stage1_q  <= est_issue;
       est_stage2_q  <= est_stage1_q;
       mem_est_ack   <= est_stage2_q;
@@ -387,7 +418,7 @@ module element_group #(
     if (!rst_local_n) begin
       mem_est_rdata <= '0;
     end else begin
-      mem_est_rdata <= estimate_slots[32*mem_est_lane +: 32];
+      mem_est_rdata <= estimate_slots[32*mem_est_lane_q +: 32];
     end
   end
 
@@ -460,10 +491,10 @@ module element_group #(
     if (!rst_local_n) begin
       win_exists_q <= 1'b0;
       win_target_q <= '0;
-    end else if (mem_req) begin
-      win_exists_q <= 32'(mem_lane) < LANES;
+    end else if (mem_req_q) begin
+      win_exists_q <= 32'(mem_lane_q) < LANES;
       for (int k = 0; k < LANES; k++) begin
-        win_target_q[k] <= 32'(mem_lane) == k;
+        win_target_q[k] <= 32'(mem_lane_q) == k;
       end
     end
   end
@@ -475,10 +506,10 @@ module element_group #(
     assign win_slot[k]    = win_pending_q && init_done_q && win_target_q[k]
                             && !sweep_read[k] && !sweep_write[k] && !retry_write[k];
 
-    assign write_any[k]  = !init_done_q || retry_write[k] || sweep_write[k] || (win_slot[k] && mem_write);
+    assign write_any[k]  = !init_done_q || retry_write[k] || sweep_write[k] || (win_slot[k] && mem_write_q);
     assign write_addr[k] = !init_done_q    ? init_count :
                            retry_write[k]  ? update_retry_subband :
-                           sweep_write[k]  ? update_write_subband : mem_addr;
+                           sweep_write[k]  ? update_write_subband : mem_addr_q;
 
     assign collision[k] = weight_req && write_any[k] && (write_addr[k] == weight_addr);
     assign skip_a[k]    = collision[k] && dout_valid_q[k] && (dout_addr_q == weight_addr);
@@ -486,13 +517,13 @@ module element_group #(
 
     assign weight_a_en[k]    = weight_req && !skip_a[k];
     assign weight_b_write[k] = write_any[k] && !blocked[k];
-    assign weight_b_en[k]    = weight_b_write[k] || sweep_read[k] || (win_slot[k] && !mem_write);
+    assign weight_b_en[k]    = weight_b_write[k] || sweep_read[k] || (win_slot[k] && !mem_write_q);
     assign weight_b_addr[k]  = sweep_read[k] ? update_read_subband : write_addr[k];
     assign weight_b_wdata[k] = !init_done_q   ? UNITY :
                                retry_write[k] ? update_retry_data :
-                               sweep_write[k] ? update_write_data : mem_wdata;
+                               sweep_write[k] ? update_write_data : mem_wdata_q;
 
-    assign win_done[k] = win_slot[k] && !(mem_write && blocked[k]);
+    assign win_done[k] = win_slot[k] && !(mem_write_q && blocked[k]);
   end
 
   assign update_write_blocked = |(blocked & sweep_write);
@@ -566,10 +597,10 @@ module element_group #(
       win_read2_q   <= 1'b0;
       mem_ack       <= 1'b0;
     end else begin
-      win_pending_q <= mem_req || (win_pending_q && !win_issue);
+      win_pending_q <= mem_req_q || (win_pending_q && !win_issue);
       win_stage1_q  <= win_issue;
       win_stage2_q  <= win_stage1_q;
-      win_read1_q   <= win_issue && !mem_write;
+      win_read1_q   <= win_issue && !mem_write_q;
       win_read2_q   <= win_read1_q;
       mem_ack       <= win_stage2_q;
     end
@@ -586,7 +617,7 @@ module element_group #(
     if (!rst_local_n) begin
       mem_rdata <= '0;
     end else begin
-      mem_rdata <= weight_slots[32*mem_lane +: 32];
+      mem_rdata <= weight_slots[32*mem_lane_q +: 32];
     end
   end
 

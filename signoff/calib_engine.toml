@@ -49,6 +49,10 @@ name = "*"
 driver = "sg13g2_buf_2"
 load_ff = 15
 
+[decks]
+# Over 10,000 cells the extra rules are left out at a release too.
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

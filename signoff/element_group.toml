@@ -26,11 +26,19 @@ output_ns = [0.0, 1.0]
 driver = "sg13g2_buf_2"
 load_ff = 15
 
+[decks]
+# Over 10,000 cells the extra rules are left out at a release too.
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Not in the partition, but the top's reference memory is in the bench's RTL.
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

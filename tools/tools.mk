@@ -6,6 +6,11 @@ OPENROAD ?= env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 
 POPPY    ?= poppy
 EQCHECK  ?= eqcheck
 
+# Flat timing of the hierarchy runs in sta, because the router's timer cannot
+# read a partition's SPEF onto an instance whose name holds brackets
+# (tools/logs/laypnr_read_spef_path.txt).
+STA      ?= sta -no_init -no_splash -threads 4 -exit
+
 # Synthesis of one level: $(call synthesize,TOP,FILES,SDC,NETLIST,BLACKBOXES,MACRO_LIBS)
 # Reports go to reports/ and the log to logs/ beside the netlist.
 synthesize = mkdir -p $(dir $(4))reports $(dir $(4))logs && \

@@ -115,10 +115,20 @@ module calib_engine #(
   end
 
   // Beam input register
+  // The data is only taken with a valid beam. A sample integrated without valid cancels its
+  // period, so the value it carries never reaches a port.
   logic [31:0] beam_data_q;
   logic        beam_valid_q;
+  logic        beam_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_beam_gate (
+    .clk         (clk),
+    .enable      (cal_beam_valid),
+    .test_enable (test_enable),
+    .gated_clk   (beam_clk)
+  );
+
+  always_ff @(posedge beam_clk) begin
     beam_data_q <= cal_beam_data;
   end
 
@@ -184,6 +194,7 @@ module calib_engine #(
     .clk_sample       (clk),
     .rst_sample_n     (rst_n),
     .test_mode        (test_mode),
+    .test_enable      (test_enable),
     .fab_req          (fab_req),
     .fab_write        (fab_write),
     .fab_addr         (fab_addr),
@@ -243,6 +254,7 @@ module calib_engine #(
   ) u_control_registers (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .test_enable          (test_enable),
     .reg_req              (reg_req),
     .reg_write            (reg_write),
     .reg_addr             (reg_addr),
@@ -319,6 +331,7 @@ module calib_engine #(
   ) u_sequencer (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .test_enable           (test_enable),
     .in_valid              (seq_valid_q),
     .in_sof                (seq_sof_q),
     .beam_valid            (beam_valid_q),
@@ -427,9 +440,28 @@ module calib_engine #(
   end
 
   // Code rows
+  // The rows only change in the cycle after a register access, so the copy is reloaded one
+  // cycle after every access and throughout a reset.
   logic [5*ELEMENTS-1:0] code_rows_q;
+  logic                  rows_load_q;
+  logic                  rows_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rows_load_q <= 1'b1;
+    end else begin
+      rows_load_q <= reg_req;
+    end
+  end
+
+  clock_gate u_rows_gate (
+    .clk         (clk),
+    .enable      (rows_load_q),
+    .test_enable (test_enable),
+    .gated_clk   (rows_clk)
+  );
+
+  always_ff @(posedge rows_clk) begin
     code_rows_q <= cfg_rows;
   end
 

@@ -9,6 +9,7 @@ module control_registers #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_enable,
   input  logic                   reg_req,
   input  logic                   reg_write,
   input  logic [15:0]            reg_addr,
@@ -99,6 +100,10 @@ module control_registers #(
   logic [3:0]  weight_element;
   logic [3:0]  window_element;
   logic        window_target;
+  logic [1:0]  weight_target;
+  logic [1:0]  weight_lane;
+  logic [1:0]  window_partition;
+  logic [1:0]  window_lane;
   logic        row_taken;
   logic        mapped;
   logic        read_only;
@@ -123,6 +128,10 @@ module control_registers #(
   assign weight_element = reg_addr[13:10];
   assign window_element = reg_wdata[11:8];
   assign window_target = reg_wdata[16];
+  assign weight_target = partition_of(weight_element);
+  assign weight_lane = lane_of(weight_element);
+  assign window_partition = partition_of(window_element);
+  assign window_lane = lane_of(window_element);
 
   // Walsh row already held by another element
   always_comb begin
@@ -222,19 +231,50 @@ module control_registers #(
   // writes only.
   assign error = !mapped || (weight_page && refused) || (reg_write && (read_only || refused));
 
+  // Clock gates
+  // Every gated register also keeps its own load condition, so an enable only has to be
+  // high whenever the register may load and can be left open longer.
+  // The gates are also open in reset, so that a simulation starting in reset clears these
+  // flops without an edge on rst_n.
+  logic access_clk;
+  logic shadow_clk;
+  logic window_clk;
+  logic count_clk;
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (!rst_n || reg_req || state != READY),
+    .test_enable (test_enable),
+    .gated_clk   (access_clk)
+  );
+
+  clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (reg_req && reg_write)),
+    .test_enable (test_enable),
+    .gated_clk   (shadow_clk)
+  );
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (!rst_n || reg_req || win_pending),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (!rst_n || stat_measured_pulse || stat_cancelled_pulse || stat_sweep_pulse),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
   // Access sequencing
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= READY;
       reg_ack <= 1'b0;
-      reg_rdata <= '0;
-      reg_error <= 1'b0;
       mem_req <= '0;
-      mem_write <= 1'b0;
-      mem_lane <= '0;
-      mem_addr <= '0;
-      mem_wdata <= '0;
-      weight_partition <= '0;
     end else begin
       reg_ack <= 1'b0;
       mem_req <= '0;
@@ -242,25 +282,16 @@ module control_registers #(
         READY: begin
           if (reg_req) begin
             if (weight_page && !error) begin
-              mem_req[partition_of(weight_element)] <= 1'b1;
-              mem_write <= reg_write;
-              mem_lane <= lane_of(weight_element);
-              mem_addr <= reg_addr[9:2];
-              mem_wdata <= reg_wdata;
-              weight_partition <= partition_of(weight_element);
+              mem_req[weight_target] <= 1'b1;
               state <= WEIGHT_WAIT;
             end else begin
               reg_ack <= 1'b1;
-              reg_error <= error;
-              reg_rdata <= (reg_write || error) ? 32'd0 : read_value;
             end
           end
         end
         default: begin
           if (mem_ack[weight_partition]) begin
             reg_ack <= 1'b1;
-            reg_error <= 1'b0;
-            reg_rdata <= mem_write ? 32'd0 : mem_rdata[32*weight_partition +: 32];
             state <= READY;
           end
         end
@@ -268,8 +299,44 @@ module control_registers #(
     end
   end
 
+  // Access fields and response
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= '0;
+      reg_error <= 1'b0;
+      mem_write <= 1'b0;
+      mem_lane <= '0;
+      mem_addr <= '0;
+      mem_wdata <= '0;
+      weight_partition <= '0;
+    end else begin
+      case (state)
+        READY: begin
+          if (reg_req) begin
+            if (weight_page && !error) begin
+              mem_write <= reg_write;
+              mem_lane <= weight_lane;
+              mem_addr <= reg_addr[9:2];
+              mem_wdata <= reg_wdata;
+              weight_partition <= weight_target;
+            end else begin
+              reg_error <= error;
+              reg_rdata <= (reg_write || error) ? 32'd0 : read_value;
+            end
+          end
+        end
+        default: begin
+          if (mem_ack[weight_partition]) begin
+            reg_error <= 1'b0;
+            reg_rdata <= mem_write ? 32'd0 : mem_rdata[32*weight_partition +: 32];
+          end
+        end
+      endcase
+    end
+  end
+
   // Shadow and control registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_inject <= 1'b0;
       cfg_update <= 1'b0;
@@ -333,48 +400,65 @@ module control_registers #(
   end
 
   // Posted window reads
+  logic win_start;
+
+  assign win_start = state == READY && reg_req && reg_write && !error && low_page && word == WORD_WIN_REQUEST;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_pending <= 1'b0;
       win_done <= 1'b0;
-      win_target <= 1'b0;
-      win_partition <= '0;
-      win_data <= '0;
       mem_est_req <= '0;
-      mem_est_lane <= '0;
-      mem_est_addr <= '0;
       ref_read_req <= 1'b0;
-      ref_read_addr <= '0;
     end else begin
       mem_est_req <= '0;
       ref_read_req <= 1'b0;
-      if (state == READY && reg_req && reg_write && !error && low_page && word == WORD_WIN_REQUEST) begin
+      if (win_start) begin
         win_pending <= 1'b1;
         win_done <= 1'b0;
-        win_target <= window_target;
         if (window_target) begin
           ref_read_req <= 1'b1;
-          ref_read_addr <= reg_wdata[7:0];
         end else begin
-          mem_est_req[partition_of(window_element)] <= 1'b1;
-          mem_est_lane <= lane_of(window_element);
-          mem_est_addr <= reg_wdata[7:0];
-          win_partition <= partition_of(window_element);
+          mem_est_req[window_partition] <= 1'b1;
         end
       end else if (win_pending && win_target && ref_read_ack) begin
-        win_data <= ref_read_data;
         win_done <= 1'b1;
         win_pending <= 1'b0;
       end else if (win_pending && !win_target && mem_est_ack[win_partition]) begin
-        win_data <= mem_est_rdata[32*win_partition +: 32];
         win_done <= 1'b1;
         win_pending <= 1'b0;
       end
     end
   end
 
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_target <= 1'b0;
+      win_partition <= '0;
+      win_data <= '0;
+      mem_est_lane <= '0;
+      mem_est_addr <= '0;
+      ref_read_addr <= '0;
+    end else begin
+      if (win_start) begin
+        win_target <= window_target;
+        if (window_target) begin
+          ref_read_addr <= reg_wdata[7:0];
+        end else begin
+          mem_est_lane <= window_lane;
+          mem_est_addr <= reg_wdata[7:0];
+          win_partition <= window_partition;
+        end
+      end else if (win_pending && win_target && ref_read_ack) begin
+        win_data <= ref_read_data;
+      end else if (win_pending && !win_target && mem_est_ack[win_partition]) begin
+        win_data <= mem_est_rdata[32*win_partition +: 32];
+      end
+    end
+  end
+
   // Statistics counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       measured_count <= '0;
       cancelled_count <= '0;

@@ -11,6 +11,7 @@ module register_bridge (
   input  logic        clk_sample,
   input  logic        rst_sample_n,
   input  logic        test_mode,
+  input  logic        test_enable,
   input  logic        fab_req,
   input  logic        fab_write,
   input  logic [15:0] fab_addr,
@@ -129,7 +130,16 @@ module register_bridge (
   end
 
   // Request fields, loaded only while the request is low
-  always_ff @(posedge clk_fabric) begin
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk_fabric),
+    .enable      (fab_req),
+    .test_enable (test_enable),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (fabric_state == FABRIC_IDLE && fab_req) begin
       request_write <= fab_write;
       request_addr <= fab_addr;
@@ -138,7 +148,16 @@ module register_bridge (
   end
 
   // Response capture, selected by the synchronized acknowledge
-  always_ff @(posedge clk_fabric) begin
+  logic capture_clk;
+
+  clock_gate u_capture_gate (
+    .clk         (clk_fabric),
+    .enable      (ack_synced),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     if (fabric_state == FABRIC_REQUEST && ack_synced) begin
       fab_rdata <= response_rdata;
     end
@@ -223,7 +242,17 @@ module register_bridge (
   end
 
   // Register bus fields, taken from the held request fields
-  always_ff @(posedge clk_sample) begin
+  // The gates below are opened by the synchronized request, which only drives their enables.
+  logic access_clk;
+
+  clock_gate u_access_gate (
+    .clk         (clk_sample),
+    .enable      (request_synced),
+    .test_enable (test_enable),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (start) begin
       reg_write <= request_write;
       reg_addr <= request_addr;
@@ -233,7 +262,16 @@ module register_bridge (
 
   // Response, held while the acknowledge is high. These flops have no reset so
   // that a sample reset cannot change a response that the fabric side is taking.
-  always_ff @(posedge clk_sample) begin
+  logic response_clk;
+
+  clock_gate u_response_gate (
+    .clk         (clk_sample),
+    .enable      (reg_ack || request_synced),
+    .test_enable (test_enable),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (sample_state == SAMPLE_BUSY && reg_ack) begin
       response_rdata <= reg_rdata;
       response_error <= reg_error;

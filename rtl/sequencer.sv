@@ -9,6 +9,7 @@ module sequencer #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
 
   // Element stream, from the input register
   input  logic                  in_valid,
@@ -95,6 +96,7 @@ module sequencer #(
   logic        beam_wait;
   logic [12:0] beam_count;
   logic        beam_run;
+  logic        chip_done;
   logic [7:0]  beam_position;
   logic [7:0]  beam_frame;
   logic [4:0]  beam_chip;
@@ -170,8 +172,22 @@ module sequencer #(
 
   assign start_measured = !(sweep_owed && !cancel_any);
 
+  // Clock gates
+  // Every gated register keeps its own load condition. Each enable is a simple term of flop
+  // outputs that is high whenever its registers may load, and often for longer.
+  // The gates are also open in reset, so that a simulation starting in reset clears these
+  // flops without an edge on rst_n.
+  logic input_clk;
+
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (!rst_n || in_valid || in_period),
+    .test_enable (test_enable),
+    .gated_clk   (input_clk)
+  );
+
   // Input-side counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_period   <= 1'b0;
       in_measured <= 1'b0;
@@ -204,8 +220,17 @@ module sequencer #(
     end
   end
 
+  logic copy_clk;
+
+  clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (in_valid && in_sof)),
+    .test_enable (test_enable),
+    .gated_clk   (copy_clk)
+  );
+
   // Input-side settings copy
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_last_frame    <= 8'd1;
       in_guard         <= 8'd0;
@@ -256,7 +281,16 @@ module sequencer #(
 
   assign beam_delay = {1'b0, cfg_chip_delay, 8'd0} + {5'd0, cfg_subband_delay} + 13'd6;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic delay_clk;
+
+  clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (in_valid && in_sof) || beam_wait),
+    .test_enable (test_enable),
+    .gated_clk   (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk or negedge rst_n) begin
     if (!rst_n) begin
       beam_wait  <= 1'b0;
       beam_count <= 13'd0;
@@ -275,7 +309,25 @@ module sequencer #(
 
   assign beam_start = beam_fire && !kill_wait;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic beam_clk;
+
+  clock_gate u_beam_gate (
+    .clk         (clk),
+    .enable      (!rst_n || beam_fire || beam_run || chip_done),
+    .test_enable (test_enable),
+    .gated_clk   (beam_clk)
+  );
+
+  logic beam_copy_clk;
+
+  clock_gate u_beam_copy_gate (
+    .clk         (clk),
+    .enable      (!rst_n || beam_fire),
+    .test_enable (test_enable),
+    .gated_clk   (beam_copy_clk)
+  );
+
+  always_ff @(posedge beam_clk or negedge rst_n) begin
     if (!rst_n) begin
       beam_run      <= 1'b0;
       beam_position <= 8'd0;
@@ -301,7 +353,7 @@ module sequencer #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge beam_copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       beam_last_frame    <= 8'd1;
       beam_guard         <= 8'd0;
@@ -336,7 +388,7 @@ module sequencer #(
   // period that finished integrating are still broadcast.
   logic beam_epoch;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge beam_copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       beam_epoch <= 1'b0;
     end else if (beam_start) begin
@@ -345,11 +397,10 @@ module sequencer #(
   end
 
   // Finished chips
-  logic       chip_done;
   logic [4:0] done_chip;
   logic       done_epoch;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge beam_clk or negedge rst_n) begin
     if (!rst_n) begin
       chip_done  <= 1'b0;
       done_chip  <= 5'd0;
@@ -374,8 +425,18 @@ module sequencer #(
   logic       lead_bank;
   logic       lead_final;
   logic       lead_epoch;
+  logic       read_active;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (!rst_n || chip_done || lead_count != 3'd0 || read_active),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       lead_count <= 3'd0;
       lead_bank  <= 1'b0;
@@ -394,11 +455,10 @@ module sequencer #(
   end
 
   // Integral reads, one subband every other cycle
-  logic read_active;
   logic read_final;
   logic read_epoch;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_active  <= 1'b0;
       read_issue   <= 1'b0;
@@ -490,7 +550,16 @@ module sequencer #(
 
   assign header_load = pend_valid && (!bus_owner || bus_last_word) && !kill_epoch[pend_epoch];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic chip_clk;
+
+  clock_gate u_chip_gate (
+    .clk         (clk),
+    .enable      (!rst_n || chip_done || pend_valid || bus_owner),
+    .test_enable (test_enable),
+    .gated_clk   (chip_clk)
+  );
+
+  always_ff @(posedge chip_clk or negedge rst_n) begin
     if (!rst_n) begin
       pend_valid <= 1'b0;
       pend_chip  <= 5'd0;
@@ -504,7 +573,7 @@ module sequencer #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge chip_clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_owner   <= 1'b0;
       owner_epoch <= 1'b0;
@@ -517,7 +586,7 @@ module sequencer #(
   end
 
   // Broadcast copy of the settings, taken with the header of chip 0
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge chip_clk or negedge rst_n) begin
     if (!rst_n) begin
       bc_mu            <= 5'd0;
       bc_lane_enable   <= '0;
@@ -555,7 +624,16 @@ module sequencer #(
   assign sweep_setup = sweep_state == SWEEP_LEAD && sweep_timer == 8'd0;
   assign sweep_done  = sweep_state == SWEEP_TAIL && sweep_timer == 8'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic sweep_clk;
+
+  clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      (!rst_n || sweep_state != SWEEP_IDLE || sweep_read || bcast_valid),
+    .test_enable (test_enable),
+    .gated_clk   (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_state   <= SWEEP_IDLE;
       sweep_timer   <= 8'd0;
@@ -630,41 +708,75 @@ module sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bcast_valid    <= 1'b0;
-      bcast_subband  <= 8'd0;
-      bus_last       <= 1'b0;
-      bus_final      <= 1'b0;
       bcast_mode     <= 1'b0;
       bcast_first    <= 1'b0;
-      bcast_chip     <= 5'd0;
-      bcast_preshift <= 4'd0;
-      bcast_mu       <= 5'd0;
-      bcast_hold     <= '0;
       code_sign_load <= 1'b0;
     end else begin
       bcast_valid    <= stage_valid[3] && !(stage_integral[3] && kill_epoch[stage_epoch[3]]);
       code_sign_load <= header_load && pend_chip == 5'd0;
-      if (stage_valid[3]) begin
-        bcast_subband <= stage_subband[3];
-        bus_last      <= stage_last[3] && !(stage_integral[3] && kill_epoch[stage_epoch[3]]);
-        bus_final     <= stage_final[3];
-      end
       if (header_load) begin
-        bcast_chip  <= pend_chip;
         bcast_first <= pend_chip == 5'd0;
-        if (pend_chip == 5'd0) begin
-          bcast_preshift <= beam_pre_shift;
-        end
       end else if (sweep_setup) begin
         bcast_mode  <= 1'b1;
         bcast_first <= 1'b0;
-        bcast_mu    <= bc_mu;
-        bcast_hold  <= hold_lanes;
       end else if (sweep_done) begin
         bcast_mode  <= 1'b0;
         bcast_first <= 1'b0;
       end else if (bcast_mode) begin
         bcast_first <= stage_valid[3] && stage_first[3];
       end
+    end
+  end
+
+  logic stage_clk;
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (!rst_n || stage_valid[3]),
+    .test_enable (test_enable),
+    .gated_clk   (stage_clk)
+  );
+
+  logic sweep_copy_clk;
+
+  clock_gate u_sweep_copy_gate (
+    .clk         (clk),
+    .enable      (!rst_n || sweep_state == SWEEP_LEAD),
+    .test_enable (test_enable),
+    .gated_clk   (sweep_copy_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bcast_subband <= 8'd0;
+      bus_last      <= 1'b0;
+      bus_final     <= 1'b0;
+    end else if (stage_valid[3]) begin
+      bcast_subband <= stage_subband[3];
+      bus_last      <= stage_last[3] && !(stage_integral[3] && kill_epoch[stage_epoch[3]]);
+      bus_final     <= stage_final[3];
+    end
+  end
+
+  always_ff @(posedge chip_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bcast_chip     <= 5'd0;
+      bcast_preshift <= 4'd0;
+    end else if (header_load) begin
+      bcast_chip <= pend_chip;
+      if (pend_chip == 5'd0) begin
+        bcast_preshift <= beam_pre_shift;
+      end
+    end
+  end
+
+  always_ff @(posedge sweep_copy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bcast_mu   <= 5'd0;
+      bcast_hold <= '0;
+    end else if (!header_load && sweep_setup) begin
+      bcast_mu   <= bc_mu;
+      bcast_hold <= hold_lanes;
     end
   end
 

@@ -42,16 +42,23 @@ PARTITION_VIEWS := $(PARTITION)/element_group.lef $(foreach corner,slow typ fast
 stage_env = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=$(FLOW) NETLIST=$(BUILD)/$(1)/synth.v \
 	SDC_FILE=$($(1)_SDC) PARTITION_DIR=$(PARTITION)
 
-.PHONY: all synth floorplan pdn place views picture check-floorplan derive-die \
+.PHONY: all synth floorplan pdn place cts route finish gds views picture check-floorplan derive-die \
 	synth-element_group floorplan-element_group pdn-element_group place-element_group views-element_group picture-element_group \
-	synth-calib_engine floorplan-calib_engine pdn-calib_engine place-calib_engine picture-calib_engine doc-picture clean
+	synth-calib_engine floorplan-calib_engine pdn-calib_engine place-calib_engine picture-calib_engine doc-picture clean \
+	cts-element_group route-element_group finish-element_group gds-element_group eco-element_group \
+	cts-calib_engine route-calib_engine finish-calib_engine gds-calib_engine eco-calib_engine \
+	signoff-element_group signoff-slack-element_group promote-eco-element_group promote-eco-calib_engine
 
-all: place picture
+all: gds picture
 
 synth: synth-element_group synth-calib_engine
 floorplan: floorplan-element_group floorplan-calib_engine
 pdn: pdn-element_group pdn-calib_engine
 place: place-element_group place-calib_engine
+cts: cts-element_group cts-calib_engine
+route: route-element_group route-calib_engine
+finish: finish-element_group finish-calib_engine
+gds: gds-element_group gds-calib_engine
 views: views-element_group
 picture: picture-element_group picture-calib_engine
 
@@ -60,14 +67,24 @@ floorplan-element_group: $(PARTITION)/floorplan.odb
 pdn-element_group: $(PARTITION)/pdn.odb
 place-element_group: $(PARTITION)/place.odb
 views-element_group: $(PARTITION_VIEWS)
-picture-element_group: $(PARTITION)/element_group_placed.png
+cts-element_group: $(PARTITION)/cts.odb
+route-element_group: $(PARTITION)/route.odb
+finish-element_group: $(PARTITION)/final.odb
+gds-element_group: $(PARTITION)/final.gds
+eco-element_group: $(PARTITION)/eco/final.gds
+picture-element_group: $(PARTITION)/element_group_placed.png $(PARTITION)/element_group_final.png
 
 synth-calib_engine: $(TOP)/synth.v
 floorplan-calib_engine: $(TOP)/floorplan.odb
 pdn-calib_engine: $(TOP)/pdn.odb
 place-calib_engine: $(TOP)/place.odb
-picture-calib_engine: $(TOP)/calib_engine_placed.png
-doc-picture: doc/images/calib_engine_placed.png
+cts-calib_engine: $(TOP)/cts.odb
+route-calib_engine: $(TOP)/route.odb
+finish-calib_engine: $(TOP)/final.odb
+gds-calib_engine: $(TOP)/final.gds
+eco-calib_engine: $(TOP)/eco/final.gds
+picture-calib_engine: $(TOP)/calib_engine_placed.png $(TOP)/calib_engine_final.png
+doc-picture: doc/images/calib_engine_placed.png doc/images/calib_engine_final.png
 
 # Synthesis
 # The top is synthesized against the partition's timing view, in which
@@ -87,6 +104,12 @@ derive-die: $(PARTITION)/synth.v
 		--top-netlist $(TOP)/first/synth.v --liberty $(SLOW_CELL_LIB) \
 		--lef $(CELL_LEF) $(foreach f,$(SRAM_LEFS),--lef $(f)) --output $(FLOW)/die.tcl
 
+# Layouts of the cells for the GDS merge
+KLAYOUT  ?= klayout -zz
+CELL_GDS := $(call kit_view,gds,sg13g2_stdcell,sg13g2_stdcell)
+SRAM_GDS := $(foreach m,$(SRAMS),$(call kit_view,gds,$(m),sg13g2_sram))
+GDS_MAP  := $(PLATFORM)/sg13g2.map
+
 # Layout stages
 FLOW_COMMON := $(FLOW)/settings.tcl $(FLOW)/die.tcl $(wildcard $(FLOW)/common/*.tcl)
 
@@ -104,19 +127,62 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/pdn.odb $(FLOW)/$(1)/place.tcl $(FLOW)/co
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb $(FLOW)/$(1)/cts.tcl $(FLOW)/common/cts.tcl
 	$$(call stage_env,$(1)) $$(call layout,$(1),$(FLOW)/$(1)/cts.tcl,cts)
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/cts.odb $(FLOW)/$(1)/route.tcl $(FLOW)/common/route.tcl
+	$$(call stage_env,$(1)) $$(call layout,$(1),$(FLOW)/$(1)/route.tcl,route)
+
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/route.odb $(FLOW)/$(1)/finish.tcl $(FLOW)/common/finish.tcl
+	$$(call stage_env,$(1)) $$(call layout,$(1),$(FLOW)/$(1)/finish.tcl,finish)
+
+# Only run when sign-off shows residual violations on the routed layout
+$(BUILD)/$(1)/eco/final.odb: $(BUILD)/$(1)/final.odb $(FLOW)/$(1)/eco.tcl $(FLOW)/common/eco.tcl
+	$$(call stage_env,$(1)) $$(call layout,$(1),$(FLOW)/$(1)/eco.tcl,eco)
 endef
 $(foreach level,element_group calib_engine,$(eval $(call level_stages,$(level))))
 
 $(TOP)/floorplan.odb: $(PARTITION_VIEWS)
+$(TOP)/route.odb: $(FLOW)/calib_engine/partition_antennas.tcl
+
+# GDS: $(call stream,LEVEL,MORE_LEFS,MORE_GDS,FOLDER)
+stream = $(KLAYOUT) -r $(FLOW)/common/gds_merge.py -rd def_file=$(4)/final.def \
+	-rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(2)" -rd gds_files="$(CELL_GDS) $(SRAM_GDS) $(3)" \
+	-rd map_file=$(GDS_MAP) -rd top=$(1) -rd out=$(4)/final.gds > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	|| { tail -20 $(BUILD)/$(1)/logs/gds.log; false; }
+
+$(PARTITION)/final.gds: $(PARTITION)/final.def $(FLOW)/common/gds_merge.py
+	$(call stream,element_group,,,$(PARTITION))
+
+$(TOP)/final.gds: $(TOP)/final.def $(PARTITION)/final.gds $(FLOW)/common/gds_merge.py
+	$(call stream,calib_engine,$(PARTITION)/element_group.lef,$(PARTITION)/final.gds,$(TOP))
+
+$(PARTITION)/eco/final.gds: $(PARTITION)/eco/final.odb $(FLOW)/common/gds_merge.py
+	$(call stream,element_group,,,$(PARTITION)/eco)
+
+$(TOP)/eco/final.gds: $(TOP)/eco/final.odb $(PARTITION)/final.gds $(FLOW)/common/gds_merge.py
+	$(call stream,calib_engine,$(PARTITION)/element_group.lef,$(PARTITION)/final.gds,$(TOP)/eco)
 
 # Partition views, one corner a session
-$(PARTITION)/element_group.lef: $(PARTITION)/place.odb $(FLOW)/element_group/views.tcl
+views-element_group: $(PARTITION)/final.gds $(PARTITION)/final.odb
+
+$(PARTITION)/element_group.lef: $(PARTITION)/final.odb $(FLOW)/element_group/views.tcl
 	$(call stage_env,element_group) VIEW=abstract CORNER=slow \
 		$(call layout,element_group,$(FLOW)/element_group/views.tcl,abstract)
 
-$(PARTITION)/element_group_%.lib: $(PARTITION)/place.odb $(FLOW)/element_group/views.tcl
+$(PARTITION)/element_group_%.lib: $(PARTITION)/final.odb $(FLOW)/element_group/views.tcl
 	$(call stage_env,element_group) VIEW=timing CORNER=$* \
 		$(call layout,element_group,$(FLOW)/element_group/views.tcl,timing_$*)
+
+# An ECO result that sign-off accepts takes the place of the level's final views
+promote-eco-%: $(BUILD)/%/eco/final.gds
+	for f in odb def v sdc spef gds; do cp $(BUILD)/$*/eco/final.$$f $(BUILD)/$*/final.$$f; done
+	touch $(BUILD)/$*/final.gds
+
+# Partition sign-off: a whole run, or slack and electrical between layouts
+signoff-element_group: $(PARTITION)/final.def $(PARTITION)/final.gds
+	signoff run signoff/element_group.toml --out $(BUILD)/signoff_eg_full
+
+signoff-slack-element_group: $(PARTITION)/final.def
+	signoff run signoff/element_group.toml --only slack,electrical --out $(BUILD)/signoff_eg_slack
 
 # Pictures
 $(PARTITION)/element_group_placed.png: $(PARTITION)/place.odb $(FLOW)/picture.tcl
@@ -124,6 +190,16 @@ $(PARTITION)/element_group_placed.png: $(PARTITION)/place.odb $(FLOW)/picture.tc
 
 $(TOP)/calib_engine_placed.png: $(TOP)/place.odb $(FLOW)/picture.tcl
 	$(call stage_env,calib_engine) IMAGE=$@ IMAGE_WIDTH=2000 $(OPENROAD) $(FLOW)/picture.tcl > $(TOP)/logs/picture.log 2>&1
+
+$(PARTITION)/element_group_final.png: $(PARTITION)/final.def $(FLOW)/picture.tcl
+	$(call stage_env,element_group) STAGE=final IMAGE=$@ IMAGE_WIDTH=2000 $(OPENROAD) $(FLOW)/picture.tcl > $(PARTITION)/logs/picture_final.log 2>&1
+
+$(TOP)/calib_engine_final.png: $(TOP)/final.def $(FLOW)/picture.tcl
+	$(call stage_env,calib_engine) STAGE=final IMAGE=$@ IMAGE_WIDTH=2000 $(OPENROAD) $(FLOW)/picture.tcl > $(TOP)/logs/picture_final.log 2>&1
+
+doc/images/calib_engine_final.png: $(TOP)/final.def $(FLOW)/picture.tcl
+	mkdir -p $(@D)
+	$(call stage_env,calib_engine) STAGE=final IMAGE=$@ IMAGE_WIDTH=600 $(OPENROAD) $(FLOW)/picture.tcl > $(TOP)/logs/doc_picture_final.log 2>&1
 
 doc/images/calib_engine_placed.png: $(TOP)/place.odb $(FLOW)/picture.tcl
 	mkdir -p $(@D)

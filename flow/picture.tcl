@@ -1,4 +1,4 @@
-# Picture of a placed level
+# Picture of a level at a stage (placed by default)
 
 source $::env(FLOW_DIR)/settings.tcl
 source $flow_dir/common/design.tcl
@@ -11,7 +11,8 @@ foreach master $sram_masters {
 if {$level ne $partition_master} {
   read_lef $partition_dir/$partition_master.lef
 }
-read_def $build_dir/place.def
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+read_def $build_dir/$stage.def
 
 # The supply straps would hide the cells, so they are left out.
 save_image -width $::env(IMAGE_WIDTH) -display_option {Nets/Power false} \

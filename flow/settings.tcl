@@ -73,6 +73,20 @@ array set scan_twin {
   sg13g2_dfrbp_1  sg13g2_sdfrbp_1
   sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
+set sync_first_stage_pattern *.meta*
+set lockup_master     sg13g2_dllrq_1
+set tie_high_master   sg13g2_tiehi
+set scan_port_buffer  sg13g2_buf_2
+set scan_tree_buffer  sg13g2_buf_4
+set scan_column_width 20.0
+set scan_tree_fanout  8
+set scan_tree_inverter sg13g2_inv_4
+set tree_root_buffer  sg13g2_buf_16
+set clock_gate_cells  sg13g2_slgcp_*
+# The clock gates lie far apart, so their test enable tree takes smaller
+# groups and stronger buffers than the scan enable's.
+set test_enable_tree_fanout 4
+set test_enable_tree_buffer sg13g2_buf_8
 
 # Power grid
 set rail_width        0.44
@@ -97,3 +111,73 @@ array set layer_adjustment {
   Metal4 0.15
   Metal5 0.15
 }
+# The repairs keep the port buffers as they are, so the partition's are made
+# strong enough for its longest port nets. The top keeps the smallest, for
+# room in the east column.
+array set port_buffer_cells {
+  element_group sg13g2_buf_4
+  calib_engine  sg13g2_buf_1
+}
+set port_buffer_cell $port_buffer_cells($level)
+# The repairs buffer the top's sample reset as chains of two dozen buffers
+# across the die, which missed recovery by 1 ns, so its nets get balanced
+# trees instead.
+set reset_tree_levels    {calib_engine}
+set reset_tree_min_loads 64
+
+# Clock tree
+# The kit's fanout limit of 8 binds the tree too. Leaf clusters are held to
+# 7 sinks, so that a leaf net has room for one memory clock driver.
+set clock_max_fanout   8
+set cts_cluster_size   7
+set cts_cluster_diameter 60
+# Routing and the memory clock drivers added up to 0.01 ns to trunk slews
+# built to the constraints' 0.35 ns, so the tree is built to a lower aim.
+set cts_slew_target    0.30
+# In the partition 0.1 ns left 0.06 ns of hold misses on scan paths at
+# sign-off's fast corner, which times early data on 0.88 of the extracted
+# capacitance. At the top the extra hold buffers crowded the east column
+# until the router could not close, so it keeps 0.1 ns.
+array set hold_margins {
+  element_group 0.15
+  calib_engine  0.10
+}
+set hold_margin $hold_margins($level)
+
+# Memory clocks
+set sram_clock_advance 0.35
+set sram_clock_window  {0.3 0.4}
+set sram_clock_tolerance 0.03
+array set sram_clock_routed_rounds {
+  element_group 8
+  calib_engine  4
+}
+# Memory clock driver chains and first guesses of their delay (ns, slow
+# corner). The two-stage chains fill the gaps between the tree's levels.
+set sram_clock_drivers {
+  sg13g2_buf_2                0.22
+  sg13g2_buf_4                0.18
+  sg13g2_buf_8                0.16
+  sg13g2_buf_16               0.16
+  {sg13g2_buf_2 sg13g2_buf_4} 0.34
+  {sg13g2_buf_4 sg13g2_buf_8} 0.30
+  {sg13g2_buf_2 sg13g2_buf_2} 0.38
+  {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4} 0.52
+  sg13g2_inv_4                0.10
+  sg13g2_inv_8                0.09
+  {sg13g2_inv_2 sg13g2_inv_4} 0.20
+  {sg13g2_inv_4 sg13g2_inv_8} 0.18
+}
+set sram_clock_reach   400
+set sram_clock_gate_delay 0.25
+set sram_clock_rounds  12
+
+# Routing
+set antenna_cell      sg13g2_antennanp
+set antenna_margin    10
+set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_time_limit  3600
+set eco_full_route_nets 500
+
+# Finish
+set extraction_rules $platform_dir/IHP_rcx_patterns.rules

@@ -1,35 +1,53 @@
 # Shared procedures of the layout stages
 
-proc read_libraries {corner} {
+# A session that repairs hold reads the slow and fast corners together.
+proc read_libraries {corners} {
   global tech_lef cell_lef sram_masters cell_corner sram_corner
   global level partition_master partition_dir
+  set ::session_corners $corners
+  set several [expr {[llength $corners] > 1}]
+  if {$several} {
+    define_corners {*}$corners
+  }
   read_lef $tech_lef
   read_lef $cell_lef
   foreach master $sram_masters {
     read_lef [kit_view lef $master]
   }
-  read_liberty [kit_view lib $cell_corner($corner)]
-  foreach master $sram_masters {
-    read_liberty [kit_view lib ${master}_$sram_corner($corner)]
-  }
   if {$level ne $partition_master} {
     read_lef $partition_dir/$partition_master.lef
-    read_liberty $partition_dir/${partition_master}_$corner.lib
+  }
+  foreach corner $corners {
+    set files [list [kit_view lib $cell_corner($corner)]]
+    foreach master $sram_masters {
+      lappend files [kit_view lib ${master}_$sram_corner($corner)]
+    }
+    if {$level ne $partition_master} {
+      lappend files $partition_dir/${partition_master}_$corner.lib
+    }
+    foreach file $files {
+      if {$several} {
+        read_liberty -corner $corner $file
+      } else {
+        read_liberty $file
+      }
+    }
   }
 }
 
 # The constraints read the long-life set-up, whose hold derate follows the
-# corner of the session.
-proc read_constraints {corner} {
-  set ::LONGLIFE_ROLE $corner
+# corner of the session. With two corners loaded its fast-corner hold derate
+# is left out, and the flow's hold margin stands in for it.
+proc read_constraints {corners} {
+  set ::LONGLIFE_ROLE [expr {[llength $corners] == 1 ? $corners : ""}]
   read_sdc $::env(SDC_FILE)
 }
 
-proc load_stage {stage corner} {
+proc load_stage {stage corners} {
   global build_dir platform_dir
-  read_libraries $corner
+  read_libraries $corners
   read_db $build_dir/$stage.odb
-  read_constraints $corner
+  read_constraints $corners
   source $platform_dir/setRC.tcl
 }
 

@@ -14,9 +14,35 @@ repair_tie_fanout
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Scan chains
+source $flow_dir/common/scan_stitch.tcl
+source $flow_dir/$level/scan_chains.tcl
+source $flow_dir/common/scan_check.tcl
+if {[check_scan_chains $build_dir/reports/place_scan.rpt]} {
+  error "scan: chain trace failed, see reports/place_scan.rpt"
+}
+
+# Port buffers
+buffer_ports -buffer_cell $port_buffer_cell
+
+# Reset trees
+if {$level in $reset_tree_levels} {
+  rebuild_reset_trees $reset_tree_min_loads $scan_tree_buffer $scan_tree_fanout
+}
+
+# Test enable of the clock gates
+# Held constant by the constraints, so no repair would mend its edges, which
+# reached 1.2 ns over the partition's width.
+rebuild_reset_trees $test_enable_tree_fanout $test_enable_tree_buffer $test_enable_tree_fanout SCE $clock_gate_cells
+
 # Electrical repair
+# The constraints hold scan_en and test_mode constant, and the repair leaves
+# constant nets alone, so the clock gates' test enable had slews of over 1 ns.
+# The case analysis is lifted for this repair and read again after it.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+read_constraints slow
 
 # Legalization
 detailed_placement
@@ -34,6 +60,7 @@ repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
 
+global_connect
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $build_dir/reports/place_$net.rpt
 }

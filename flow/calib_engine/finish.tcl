@@ -1,0 +1,12 @@
+# Top final views and extracted timing
+
+source $::env(FLOW_DIR)/settings.tcl
+source $flow_dir/common/design.tcl
+source $flow_dir/common/reports.tcl
+source $flow_dir/common/scan_stitch.tcl
+source $flow_dir/common/sram_clock.tcl
+source $flow_dir/common/scan_check.tcl
+
+set ::clock_tree_built 1
+load_stage route {slow fast}
+source $flow_dir/common/finish.tcl

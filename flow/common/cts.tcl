@@ -1,0 +1,45 @@
+# Clock tree and timing repair shared by both levels
+
+set_dont_use $dont_use_cells
+set constraints_dir [file dirname $::env(SDC_FILE)]
+source $constraints_dir/clock_trunk_ndr.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_trunk_layers
+foreach layer [array names layer_adjustment] {
+  set_global_routing_layer_adjustment $layer $layer_adjustment($layer)
+}
+source $flow_dir/common/scan_stitch.tcl
+source $flow_dir/common/sram_clock.tcl
+
+# Tree
+# The builder's own rules are left off, and the trunk rule of the long-life
+# set-up goes on every net whose loads all pass the clock on.
+set detached [detach_sram_clocks]
+set_max_transition -clock_path $cts_slew_target [all_clocks]
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -apply_ndr none
+set trunk_nets [assign_clock_trunk_ndr]
+puts "cts: $trunk_nets trunk nets on the double-width rule"
+
+# Memory clocks
+set ::clock_tree_built 1
+read_constraints {slow fast}
+estimate_parasitics -placement
+set hung [hang_sram_clocks $detached]
+settle_sram_clocks hung $sram_clock_rounds
+report_sram_clocks $build_dir/reports/cts_sram_clock_tree.rpt
+
+# Timing repair
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_sram_clocks $build_dir/reports/cts_sram_clock.rpt
+puts [exec cat $build_dir/reports/cts_sram_clock.rpt]
+global_connect
+report_stage cts
+report_clocks cts
+save_stage cts

@@ -1,0 +1,53 @@
+# Timing ECO on the routed database, shared by both levels
+
+set_dont_use $dont_use_cells
+set rule_file [open [file join [file dirname $::env(SDC_FILE)] clock_trunk_ndr.tcl]]
+regexp -line {^set clock_trunk_layers (\S+)} [read $rule_file] -> clock_trunk_layers
+close $rule_file
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_trunk_layers
+foreach layer [array names layer_adjustment] {
+  set_global_routing_layer_adjustment $layer $layer_adjustment($layer)
+}
+read_spef $build_dir/final.spef
+report_stage eco_before
+
+set block [ord::get_db_block]
+
+# Repairs
+# The repairs run on extracted wires. Nets whose pins changed or moved lose
+# their wires and are taken anew by an incremental global route. Where that
+# touches many nets (over eco_full_route_nets), every signal net is routed
+# again instead, because an incremental detailed route of 2,889 nets at the
+# top left cut shorts against the old wires.
+set snapshot [layout_snapshot]
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+set touched [unwire_changes $snapshot]
+global_route -end_incremental
+if {$touched > $eco_full_route_nets} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route
+}
+puts "eco: $touched nets changed"
+
+# Antennas and detailed route
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+
+# Fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ECO database
+set build_dir $eco_dir
+file mkdir $build_dir/reports
+source $flow_dir/common/finish.tcl

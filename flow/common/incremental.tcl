@@ -1,0 +1,79 @@
+# Edits on a routed database
+# A snapshot is taken before the edits. Afterwards every net whose cells
+# changed master or place, or whose pin count changed, loses its wires, so
+# that the incremental global route and the detailed route take it anew.
+
+proc layout_snapshot {} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set pins {}
+  foreach net [$block getNets] {
+    dict set pins [$net getName] [llength [$net getITerms]]
+  }
+  return [list $cells $pins]
+}
+
+proc unwire_changes {snapshot} {
+  lassign $snapshot cells pins
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $pins $name] || [dict get $pins $name] != [llength [$net getITerms]]} {
+      dict set touched $name $net
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [dict size $touched]
+}
+
+# Hold repair on extracted wires. It runs only where hold fails. An
+# incremental route of the changed nets left cut shorts against the old
+# wires at the top (2,407 markers over 2,889 nets), so every signal net is
+# routed anew from a full global route instead.
+proc repair_hold_routed {spef} {
+  global extraction_rules hold_margin slew_margin cap_margin antenna_cell antenna_margin
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $spef
+  read_spef $spef
+  set worst [lindex [captured {report_worst_slack -min -digits 3}] end]
+  if {$worst >= 0} {
+    puts "hold repair on extracted wires: not needed, worst hold slack $worst"
+    return
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  detailed_placement
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  detailed_route -verbose 0
+  puts "hold repair on extracted wires: worst hold slack $worst, routed again in full"
+}

@@ -1,0 +1,130 @@
+# Scan chain trace
+# Each chain is followed from its scan_in port through the scan data pins,
+# lockup latches and partition chains to its scan_out port, through any
+# buffers and inverter pairs that the repairs put in. A net on the way must
+# reach exactly one next element of the chain.
+
+# Chain elements that a net reaches, directly or through buffer and
+# inverter trees, each with the parity of the inverters on the way
+proc chain_successors {net {inverted 0}} {
+  global scan_twin lockup_master partition_master
+  set scan_masters {}
+  foreach plain [array names scan_twin] {
+    lappend scan_masters $scan_twin($plain)
+  }
+  set next {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$master in $scan_masters && $pin eq "SCD"} {
+      lappend next [list flop $inst Q $inverted]
+    } elseif {$master eq $lockup_master && $pin eq "D"} {
+      lappend next [list latch $inst Q $inverted]
+    } elseif {$master eq $partition_master && [string match scan_in* $pin]} {
+      lappend next [list partition $inst [string map {scan_in scan_out} $pin] $inverted]
+    } else {
+      set cell [lindex [get_lib_cells -quiet */$master] 0]
+      if {$cell eq ""} {
+        continue
+      }
+      foreach {kind output flips} {is_buffer X 0 is_inverter Y 1} {
+        if {[get_property $cell $kind] && [$inst findITerm $output] ne "NULL"} {
+          set out_net [[$inst findITerm $output] getNet]
+          if {$out_net ne "NULL"} {
+            lappend next {*}[chain_successors $out_net [expr {$inverted ^ $flips}]]
+          }
+        }
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend next [list port [$bterm getName] "" $inverted]
+    }
+  }
+  return $next
+}
+
+proc check_scan_chains {report_file} {
+  set block [ord::get_db_block]
+  set channel [open $report_file w]
+  set faults 0
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]]} {
+      lappend ports [$bterm getName]
+    }
+  }
+  set ports [lsort -dictionary $ports]
+  foreach port $ports {
+    set net [[$block findBTerm $port] getNet]
+    set flops 0
+    set latches 0
+    set partitions 0
+    set last ""
+    set end ""
+    set visited {}
+    while {$end eq ""} {
+      set next [chain_successors $net]
+      if {[llength $next] != 1} {
+        puts $channel "FAIL $port: net [$net getName] feeds [llength $next] chain elements"
+        incr faults
+        break
+      }
+      lassign [lindex $next 0] kind element pin inverted
+      if {$inverted} {
+        puts $channel "FAIL $port: inverted data at [expr {$kind eq "port" ? $element : [$element getName]}]"
+        incr faults
+        break
+      }
+      if {$kind eq "port"} {
+        set end $element
+        break
+      }
+      if {[dict exists $visited [$element getName]/$pin]} {
+        puts $channel "FAIL $port: loop at [$element getName]"
+        incr faults
+        break
+      }
+      dict set visited [$element getName]/$pin 1
+      switch $kind {
+        flop {
+          incr flops
+          set last $element
+        }
+        latch {
+          incr latches
+        }
+        partition {
+          incr partitions
+        }
+      }
+      set net [[$element findITerm $pin] getNet]
+      if {$net eq "NULL"} {
+        puts $channel "FAIL $port: [$element getName]/$pin is not connected"
+        incr faults
+        break
+      }
+    }
+    if {$end eq ""} {
+      continue
+    }
+    if {$end ne [string map {scan_in scan_out} $port]} {
+      puts $channel "FAIL $port: ends at $end"
+      incr faults
+    } elseif {$last ne "" && [is_first_stage $last]} {
+      puts $channel "FAIL $port: ends on synchronizer stage [$last getName]"
+      incr faults
+    } else {
+      puts $channel [format "PASS %-12s %5d flops, %d lockup latches, %d partition chains" \
+        $port $flops $latches $partitions]
+    }
+  }
+  puts $channel "scan chain faults: $faults"
+  close $channel
+  return $faults
+}

@@ -1,0 +1,526 @@
+# SRAM clock advance
+# The memories' clock pins are taken off the clock before the tree is built,
+# so that the tree balances the registers alone. Each pin is then hung on a
+# tree net through a buffer of its own, picked so that the pin is clocked
+# sram_clock_advance ahead of the registers that capture its DOUT.
+
+proc sram_clock_pins {} {
+  global sram_masters
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {[string match {[AB]_CLK} $name] && [$iterm getNet] ne "NULL"} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc detach_sram_clocks {} {
+  set detached {}
+  foreach iterm [sram_clock_pins] {
+    lappend detached [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+  return $detached
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Registers whose D takes a DOUT bit of the port of this clock pin, through
+# buffers if the repairs put any there
+proc capture_flops {clock_iterm} {
+  set inst [$clock_iterm getInst]
+  set port [string index [[$clock_iterm getMTerm] getName] 0]
+  set flops {}
+  foreach iterm [$inst getITerms] {
+    if {![string match ${port}_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set nets [list [$iterm getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set cell [$load getInst]
+        if {[[$load getMTerm] getName] eq "D"} {
+          lappend flops $cell
+        } elseif {[$cell findITerm X] ne "NULL" && [[$cell findITerm X] getNet] ne "NULL"} {
+          lappend nets [[$cell findITerm X] getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+proc clock_arrival {pin_path {edge rise}} {
+  return [get_property [get_pins $pin_path] arrival_max_$edge]
+}
+
+proc capture_arrival {flops} {
+  set earliest ""
+  foreach flop $flops {
+    set arrival [clock_arrival "[$flop getName]/CLK"]
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  return $earliest
+}
+
+proc drives_sram {net} {
+  global sram_masters
+  foreach load [$net getITerms] {
+    if {[[[$load getInst] getMaster] getName] in $sram_masters} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Tree nets below a root, through buffers and inverters, each with its
+# polarity and the arrival of the clock's rising edge at its driver. Nets
+# into the memories and the memory clock drivers are no taps.
+proc tree_taps {root_name} {
+  set block [ord::get_db_block]
+  set taps [list [list [$block findNet $root_name] 0.0 0]]
+  set queue [list [list [$block findNet $root_name] 0]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net inverted
+    set queue [lrange $queue 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[$load getMTerm] getName] ne "A"} {
+        continue
+      }
+      set cell [$load getInst]
+      if {[string match *_sram_clock_* [$cell getName]]} {
+        continue
+      }
+      foreach {pin flips} {X 0 Y 1} {
+        set output [$cell findITerm $pin]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+          continue
+        }
+        set polarity [expr {$inverted ^ $flips}]
+        set edge [expr {$polarity ? "fall" : "rise"}]
+        set next [$output getNet]
+        if {[drives_sram $next]} {
+          continue
+        }
+        lappend taps [list $next [clock_arrival "[$cell getName]/$pin" $edge] $polarity]
+        lappend queue [list $next $polarity]
+      }
+    }
+  }
+  return $taps
+}
+
+# Distance from a point to the nearest pin of a net, and that pin's place
+proc nearest_pin {net x y} {
+  set nearest [list 1e9 $x $y]
+  set points {}
+  foreach iterm [$net getITerms] {
+    lappend points [iterm_center $iterm]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend points [bterm_center $bterm]
+  }
+  foreach point $points {
+    lassign $point px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < [lindex $nearest 0]} {
+      set nearest [list $distance $px $py]
+    }
+  }
+  return $nearest
+}
+
+proc chain_polarity {chain} {
+  set polarity 0
+  foreach master $chain {
+    if {[string match *_inv_* $master]} {
+      set polarity [expr {!$polarity}]
+    }
+  }
+  return $polarity
+}
+
+# Picks the untried tap and driver chain whose predicted arrival, tap plus
+# chain, is nearest the target, among taps within reach of the pin that have
+# room for one more load under the fanout limit. Chain
+# delays start from the table in the settings and follow what each pin
+# measured.
+proc pick_tap {taps target delays x y reach tried} {
+  global clock_max_fanout
+  set best ""
+  set best_error 1e9
+  foreach tap $taps {
+    lassign $tap net arrival polarity
+    if {[lindex [nearest_pin $net $x $y] 0] > $reach} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads >= $clock_max_fanout} {
+      continue
+    }
+    dict for {chain delay} $delays {
+      if {[chain_polarity $chain] != $polarity || [dict exists $tried [list [$net getName] $chain]]} {
+        continue
+      }
+      set error [expr {abs($arrival + $delay - $target)}]
+      if {$error < $best_error} {
+        set best [list {*}$tap $chain]
+        set best_error $error
+      }
+    }
+  }
+  return $best
+}
+
+proc sram_driver_name {iterm} {
+  return [string map {[ _ ] "" . _ \\ "" / _} [pin_name $iterm]]_sram_clock
+}
+
+# Drives a memory clock pin from a tap through a chain of buffers or
+# inverters. The chain starts near the tap's nearest pin, so that the tree
+# net gains little wire, and steps towards the memory.
+proc drive_sram_clock {iterm tap} {
+  lassign $tap tap_net arrival polarity chain
+  set name [sram_driver_name $iterm]
+  set block [ord::get_db_block]
+  set first [$block findInst ${name}_0]
+  if {$first ne "NULL"} {
+    foreach pin {A CLK} {
+      set input [$first findITerm $pin]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        lappend ::sram_clock_rewired [[$input getNet] getName]
+      }
+    }
+  }
+  lappend ::sram_clock_rewired [$tap_net getName]
+  set riders {}
+  if {[$iterm getNet] ne "NULL"} {
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load ne $iterm && [$load isInputSignal]} {
+        lappend riders $load
+        $load disconnect
+      }
+    }
+  }
+  set old_nets {}
+  for {set stage 0} {[set old [$block findInst ${name}_$stage]] ne "NULL"} {incr stage} {
+    foreach old_iterm [$old getITerms] {
+      if {[$old_iterm isOutputSignal] && [$old_iterm getNet] ne "NULL"} {
+        lappend old_nets [[$old_iterm getNet] getName]
+      }
+    }
+    odb::dbInst_destroy $old
+  }
+  $iterm disconnect
+  foreach old_name $old_nets {
+    set old_net [$block findNet $old_name]
+    if {$old_net ne "NULL" && ![llength [$old_net getITerms]] && ![llength [$old_net getBTerms]]} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  lassign [iterm_center $iterm] x y
+  lassign [nearest_pin $tap_net $x $y] distance px py
+  set input $tap_net
+  set stages [llength $chain]
+  set stage 0
+  foreach master $chain {
+    set share [expr {($stage + 1) / double($stages + 3)}]
+    set cell_x [expr {$px + $share * ($x - $px)}]
+    set cell_y [expr {$py + $share * ($y - $py)}]
+    set net [new_net ${name}_${stage}_out]
+    if {$master eq "gate_copy"} {
+      lassign $::sram_clock_gate($name) gate_master gate_net test_net
+      set cell [new_cell $gate_master ${name}_$stage $cell_x $cell_y]
+      [$cell findITerm GATE] connect [[ord::get_db_block] findNet $gate_net]
+      [$cell findITerm SCE] connect [[ord::get_db_block] findNet $test_net]
+      [$cell findITerm CLK] connect $input
+      [$cell findITerm GCLK] connect $net
+    } else {
+      set cell [new_cell $master ${name}_$stage $cell_x $cell_y]
+      set output [$cell findITerm [expr {[string match *_inv_* $master] ? "Y" : "X"}]]
+      [$cell findITerm A] connect $input
+      $output connect $net
+    }
+    set input $net
+    incr stage
+  }
+  $iterm connect $input
+  foreach load $riders {
+    $load connect $input
+  }
+  return $tap
+}
+
+# A pin whose port has no DOUT capture registers (a write-only port) follows
+# the other clock pin of its memory.
+proc hang_sram_clocks {detached} {
+  global sram_clock_advance sram_clock_reach
+  set hung {}
+  set followers {}
+  foreach item $detached {
+    lassign $item iterm root_name
+    set flops [capture_flops $iterm]
+    if {![llength $flops]} {
+      lappend followers $iterm
+      continue
+    }
+    set gate [clock_gate_of [[ord::get_db_block] findNet $root_name]]
+    set gated [expr {$gate ne ""}]
+    if {$gated} {
+      set ::sram_clock_gate([sram_driver_name $iterm]) [gate_template $gate]
+      set root_name [clock_root [$gate findITerm CLK]]
+    }
+    lassign [iterm_center $iterm] x y
+    set target [expr {[capture_arrival $flops] - $sram_clock_advance}]
+    set tap [pick_tap [tree_taps $root_name] $target [driver_delays $gated] $x $y $sram_clock_reach {}]
+    if {$tap eq ""} {
+      error "sram clock: no tree net within $sram_clock_reach um of [pin_name $iterm]"
+    }
+    drive_sram_clock $iterm $tap
+    lappend hung [list $iterm $flops $root_name $tap {} {} $gated]
+  }
+  foreach iterm $followers {
+    set leader ""
+    foreach item $hung {
+      if {[[lindex $item 0] getInst] eq [$iterm getInst]} {
+        set leader [lindex $item 0]
+      }
+    }
+    if {$leader eq ""} {
+      error "sram clock: no capture registers on any port of [[$iterm getInst] getName]"
+    }
+    $iterm connect [$leader getNet]
+  }
+  return $hung
+}
+
+# A memory clocked behind a clock gate gets a copy of that gate at the head
+# of its chain, so that the copy can take an earlier tap of the ungated tree.
+proc driver_delays {{gated 0}} {
+  global sram_clock_drivers sram_clock_gate_delay
+  if {!$gated} {
+    return $sram_clock_drivers
+  }
+  set delays [dict create gate_copy $sram_clock_gate_delay]
+  dict for {chain delay} $sram_clock_drivers {
+    dict set delays [list gate_copy {*}$chain] [expr {$delay + $sram_clock_gate_delay}]
+  }
+  return $delays
+}
+
+# What a copy of a clock gate needs: its master and its enable nets
+proc gate_template {gate} {
+  return [list [[$gate getMaster] getName] [[[$gate findITerm GATE] getNet] getName] \
+    [[[$gate findITerm SCE] getNet] getName]]
+}
+
+proc clock_gate_of {net} {
+  set driver [driver_iterm $net]
+  if {$driver ne "" && [[$driver getInst] findITerm GCLK] ne "NULL"} {
+    return [$driver getInst]
+  }
+  return ""
+}
+
+# Each pin whose advance is off the window moves to the untried tap and
+# driver that its measured delays point to. A pin that has not settled when
+# the rounds end goes back to the best one it had.
+proc retune_sram_clocks {hung_var final} {
+  upvar $hung_var hung
+  global sram_clock_advance sram_clock_tolerance sram_clock_reach
+  set low [expr {$sram_clock_advance - $sram_clock_tolerance}]
+  set high [expr {$sram_clock_advance + $sram_clock_tolerance}]
+  set moved 0
+  set retuned {}
+  foreach item $hung {
+    lassign $item iterm flops root_name tap tried measured gated
+    lassign $tap tap_net tap_arrival polarity chain
+    set arrival [clock_arrival [pin_name $iterm]]
+    set capture [capture_arrival $flops]
+    set advance [expr {$capture - $arrival}]
+    dict set measured $chain [expr {$arrival - $tap_arrival}]
+    set offsets {}
+    dict for {name delay} $measured {
+      lappend offsets [expr {$delay - [dict get [driver_delays $gated] $name]}]
+    }
+    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    set delays {}
+    dict for {name delay} [driver_delays $gated] {
+      dict set delays $name [expr {[dict exists $measured $name] ? [dict get $measured $name] : $delay + $offset}]
+    }
+    dict set tried [list [$tap_net getName] $chain] [list $tap [expr {abs($advance - $sram_clock_advance)}]]
+    puts [format "sram clock: %s from %s by %s, advance %.3f" [pin_name $iterm] [$tap_net getName] $chain $advance]
+    if {$advance < $low || $advance > $high} {
+      lassign [iterm_center $iterm] x y
+      set next ""
+      if {$final} {
+        set best 1e9
+        dict for {key entry} $tried {
+          if {[lindex $entry 1] < $best} {
+            set best [lindex $entry 1]
+            set next [lindex $entry 0]
+          }
+        }
+        if {$next eq $tap} {
+          set next ""
+        }
+      } else {
+        set target [expr {$capture - $sram_clock_advance}]
+        set next [pick_tap [tree_taps $root_name] $target $delays $x $y $sram_clock_reach $tried]
+      }
+      if {$next ne ""} {
+        set tap [drive_sram_clock $iterm $next]
+        incr moved
+      }
+    }
+    lappend retuned [list $iterm $flops $root_name $tap $tried $measured $gated]
+  }
+  set hung $retuned
+  return $moved
+}
+
+# Retunes until every pin is in its window, then keeps the repairs off the
+# memory clock drivers
+proc settle_sram_clocks {hung_var rounds} {
+  upvar $hung_var hung
+  for {set round 0} {$round <= $rounds} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    if {![retune_sram_clocks hung [expr {$round == $rounds}]]} {
+      break
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set_dont_touch [get_cells *_sram_clock_*]
+}
+
+proc report_sram_clocks {file} {
+  global sram_clock_window
+  lassign $sram_clock_window low high
+  set block [ord::get_db_block]
+  set channel [open $file w]
+  puts $channel [format "%-52s %-14s %-28s %8s %8s %8s" pin drivers tap clock capture advance]
+  set outside 0
+  foreach iterm [sram_clock_pins] {
+    set arrival [clock_arrival [pin_name $iterm]]
+    set flops [capture_flops $iterm]
+    if {![llength $flops]} {
+      puts $channel [format "%-52s %-14s %-28s %8.3f" [pin_name $iterm] shared [[$iterm getNet] getName] $arrival]
+      continue
+    }
+    set capture [capture_arrival $flops]
+    set advance [expr {$capture - $arrival}]
+    set mark ""
+    if {$advance < $low || $advance > $high} {
+      set mark " outside"
+      incr outside
+    }
+    set name [sram_driver_name $iterm]
+    set chain {}
+    for {set stage 0} {[set cell [$block findInst ${name}_$stage]] ne "NULL"} {incr stage} {
+      set master [string map {sg13g2_ ""} [[$cell getMaster] getName]]
+      lappend chain [expr {[$cell findITerm GCLK] ne "NULL" ? "gate_copy" : $master}]
+    }
+    set first [$block findInst ${name}_0]
+    set input [$first findITerm A]
+    if {$input eq "NULL"} {
+      set input [$first findITerm CLK]
+    }
+    set tap [$input getNet]
+    puts $channel [format "%-52s %-14s %-28s %8.3f %8.3f %8.3f%s" [pin_name $iterm] \
+      [join $chain +] [$tap getName] $arrival $capture $advance $mark]
+  }
+  puts $channel "pins outside $low to $high ns: $outside"
+  close $channel
+  return $outside
+}
+
+# Memory clocks on routed wires
+# The chains are read back from the database, timed on extracted wires and
+# retuned. Tap nets that gain or lose a pin give up their wires, and the
+# router takes them and the new chain nets anew.
+proc routed_sram_clocks {} {
+  set block [ord::get_db_block]
+  set hung {}
+  foreach iterm [sram_clock_pins] {
+    set flops [capture_flops $iterm]
+    if {![llength $flops]} {
+      continue
+    }
+    set name [sram_driver_name $iterm]
+    set chain {}
+    set gated 0
+    for {set stage 0} {[set cell [$block findInst ${name}_$stage]] ne "NULL"} {incr stage} {
+      if {[$cell findITerm GCLK] ne "NULL"} {
+        lappend chain gate_copy
+        set gated 1
+        set ::sram_clock_gate($name) [gate_template $cell]
+      } else {
+        lappend chain [[$cell getMaster] getName]
+      }
+    }
+    set first [$block findInst ${name}_0]
+    set input [$first findITerm [expr {$gated ? "CLK" : "A"}]]
+    set tap_net [$input getNet]
+    set root_name [clock_root $input]
+    set tap ""
+    foreach candidate [tree_taps $root_name] {
+      if {[[lindex $candidate 0] getName] eq [$tap_net getName]} {
+        set tap [list {*}$candidate $chain]
+      }
+    }
+    if {$tap eq ""} {
+      error "sram clock: tap [$tap_net getName] of [pin_name $iterm] is not on the tree of $root_name"
+    }
+    lappend hung [list $iterm $flops $root_name $tap {} {} $gated]
+  }
+  return $hung
+}
+
+proc settle_routed_sram_clocks {rounds spef} {
+  global extraction_rules
+  unset_dont_touch [get_cells *_sram_clock_*]
+  set hung [routed_sram_clocks]
+  for {set round 0} {$round <= $rounds} {incr round} {
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $spef
+    read_spef $spef
+    set ::sram_clock_rewired {}
+    if {![retune_sram_clocks hung [expr {$round == $rounds}]]} {
+      break
+    }
+    detailed_placement
+    global_route -start_incremental
+    foreach name [lsort -unique $::sram_clock_rewired] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -verbose 0
+  }
+  set_dont_touch [get_cells *_sram_clock_*]
+}

@@ -1,0 +1,102 @@
+Layout runs
+===========
+
+Figures are the flow's own on extracted wires unless the stage is a
+sign-off run. WNS and TNS are setup at the slow corner, hold is the worst at
+the fast corner, overflow counts gcell edges short of real tracks after
+global routing (edges over the adjusted capacity are in the run records),
+and area is the cell and macro area with utilization of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2, %)
+   * - 001
+     - partition
+     - tree
+     - 0.24
+     - 0
+     - 0.10
+     -
+     -
+     - 1,048,094 (74)
+   * - 002
+     - partition
+     - GDS
+     - 0.15
+     - 0
+     - 0.06
+     - 0
+     - 0
+     - 1,037,110 (73)
+   * - 003
+     - partition
+     - sign-off, stopped in drc
+     - slack passed
+     -
+     -
+     -
+     - not finished
+     - 1,037,110 (73)
+   * - 004
+     - top
+     - extracted
+     - -0.67
+     - -37.95
+     - 0.02
+     - 0
+     - 0
+     - 6,384,657 (84)
+   * - 005
+     - partition
+     - GDS
+     - 0.17
+     - 0
+     - 0.05
+     - 0
+     - 0
+     - 1,035,553 (73)
+   * - 006
+     - partition
+     - sign-off
+     - 0.101
+     - 0
+     - -0.023
+     - 0
+     - 0
+     - 464,130 cells (73)
+   * - 007
+     - top
+     - GDS
+     - -0.81
+     - -33.10
+     - -0.01
+     - 0
+     - 0
+     - 6,392,426 (85)
+   * - 008
+     - partition
+     - sign-off
+     - 0.109
+     - 0
+     - 0.013
+     - 0
+     - 0
+     - 468,023 cells (73)
+   * - 009
+     - partition
+     - sign-off, slack and electrical
+     - 0.065
+     - 0
+     - -0.063
+     - 0
+     - 0
+     - 1,038,267 (73)

@@ -24,3 +24,17 @@ synthesize = mkdir -p $(dir $(4))reports $(dir $(4))logs && \
 # One layout stage: $(call layout,LEVEL,SCRIPT,LOG)
 layout = $(LAYPNR) -log $(BUILD)/$(1)/logs/$(3).log $(2) > /dev/null \
 	|| { tail -30 $(BUILD)/$(1)/logs/$(3).log; false; }
+
+EQUIV_THREADS  ?= 4
+EQUIV_BUDGET_S ?= 1200
+
+# Equivalence of a level's last netlist with the RTL:
+# $(call prove_equivalence,LEVEL,FILES,SDC,BLACKBOXES,MACRO_LIBS,CLOCKS)
+# The synthesis variables are those of the level's own run, so that the stages
+# that guide the proof lead to its netlist.
+prove_equivalence = env BUILD='$(BUILD)' SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' \
+	SYNTH_SDC_DIR='$(SDC_HELPER_DIR)' SYNTH_BLACKBOXES='$(4)' \
+	SYNTH_LIBS='$(SLOW_CELL_LIB) $(SLOW_SRAM_LIBS) $(5)' SYNTH_TECH_LEF='$(TECH_LEF)' \
+	SYNTH_LEFS='$(CELL_LEF)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	EQUIV_LIBS='$(SLOW_CELL_LIB) $(SLOW_SRAM_LIBS) $(5)' EQUIV_CLOCKS='$(6)' \
+	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) tools/equivalence.sh $(1)

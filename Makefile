@@ -173,9 +173,13 @@ $(PARTITION)/element_group_%.lib: $(PARTITION)/final.odb $(FLOW)/element_group/v
 		$(call layout,element_group,$(FLOW)/element_group/views.tcl,timing_$*)
 
 # An ECO result that sign-off accepts takes the place of the level's final views
-promote-eco-%: $(BUILD)/%/eco/final.gds
-	for f in odb def v sdc spef gds; do cp $(BUILD)/$*/eco/final.$$f $(BUILD)/$*/final.$$f; done
-	touch $(BUILD)/$*/final.gds
+promote = for f in odb def v sdc spef gds; do cp $(BUILD)/$(1)/eco/final.$$f $(BUILD)/$(1)/final.$$f; done
+
+promote-eco-element_group: $(PARTITION)/eco/final.gds
+	$(call promote,element_group)
+
+promote-eco-calib_engine: $(TOP)/eco/final.gds
+	$(call promote,calib_engine)
 
 # Partition sign-off: a whole run, or slack and electrical between layouts
 signoff-element_group: $(PARTITION)/final.def $(PARTITION)/final.gds
@@ -217,3 +221,5 @@ check-floorplan: $(PARTITION)/place.odb $(TOP)/place.odb
 
 clean:
 	rm -rf $(PARTITION) $(TOP)
+
+include checks.mk

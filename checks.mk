@@ -1,0 +1,106 @@
+# Checks: the test command of CI, the project's own scripts and sign-off
+# A check whose key is listed in signoff/pending may fail without stopping make
+# (scripts/listed.sh); every other failure stops it.
+
+SIGNOFF ?= signoff
+LEVELS  := element_group calib_engine
+LISTED  := bash scripts/listed.sh
+
+.PHONY: test test-model test-setup test-rtl test-bench test-function test-layout test-early \
+	test-route test-equivalence equivalence equivalence-element_group equivalence-calib_engine \
+	own-checks check-trunks check-utilization check-flat-timing check-clock-skew check-scan \
+	check-idle-power check-routed-cases signoff signoff-levels
+
+# CI
+test: test-model test-setup test-rtl test-bench test-function test-layout test-early test-route test-equivalence
+
+test-model:
+	python3 -m pytest -q -p no:cacheprovider model
+
+test-setup:
+	tclsh scripts/longlife_setup.tcl --check
+
+test-rtl:
+	bash scripts/lanes_check.sh
+	bash scripts/four_state_check.sh
+
+test-bench:
+	bash scripts/run_bench.sh
+
+# Bench, coverage and mutants of each level; SIGNOFF OPEN (listed misses) exits 0
+test-function:
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench,coverage,mutants \
+		--out $(BUILD)/ci/function_$(level) &&) true
+
+# The flow at full size through detailed routing and finish, then the floorplan targets
+test-layout: finish
+	$(LISTED) floorplan-check $(MAKE) check-floorplan
+
+# Constraints and taps of each level on its placed database
+test-early: place
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --early $(BUILD)/$(level)/place.def \
+		--out $(BUILD)/ci/early_$(level) &&) true
+
+# Router faults and negative slack, unless listed
+test-route: finish
+	$(foreach level,$(LEVELS),python3 scripts/route_gate.py $(level) &&) true
+
+test-equivalence: finish
+	$(MAKE) equivalence-element_group
+	$(LISTED) equivalence-calib_engine $(MAKE) equivalence-calib_engine
+
+# Equivalence of each level's last netlist with the RTL
+equivalence: equivalence-element_group equivalence-calib_engine
+
+equivalence-element_group: $(PARTITION)/final.def
+	$(call prove_equivalence,element_group,$(element_group_FILES),$(element_group_SDC),,,clk_sample)
+
+equivalence-calib_engine: $(TOP)/final.def $(PARTITION)/element_group_slow.lib
+	$(call prove_equivalence,calib_engine,$(calib_engine_FILES),$(calib_engine_SDC),element_group,$(PARTITION)/element_group_slow.lib,clk_sample clk_fabric)
+
+# Own checks of the routed levels
+# $(call check_run,LEVEL,COMMAND,LOG) runs one check and shows its last line.
+check_run = { $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 || status=1; tail -1 $(BUILD)/$(1)/logs/$(3).log; };
+
+own-checks: finish
+	$(LISTED) clock-trunks $(MAKE) check-trunks
+	$(LISTED) utilization $(MAKE) check-utilization
+	$(LISTED) flat-timing $(MAKE) check-flat-timing
+	$(LISTED) clock-skew $(MAKE) check-clock-skew
+	$(LISTED) scan-shift $(MAKE) check-scan
+	$(LISTED) idle-power $(MAKE) check-idle-power
+
+check-trunks: $(PARTITION)/final.odb $(TOP)/final.odb
+	@status=0; $(foreach level,$(LEVELS),$(call check_run,$(level),\
+		$(call stage_env,$(level)) $(LAYPNR) scripts/clock_trunks.tcl,clock_trunks)) exit $$status
+
+check-utilization: $(PARTITION)/final.odb $(TOP)/final.odb
+	@status=0; $(foreach level,$(LEVELS),$(call check_run,$(level),\
+		$(call stage_env,$(level)) $(LAYPNR) scripts/utilization.tcl,utilization)) exit $$status
+
+check-flat-timing: $(PARTITION)/final.odb $(TOP)/final.odb
+	@status=0; $(foreach corner,slow fast,$(foreach mode,func shift,$(call check_run,calib_engine,\
+		$(call stage_env,calib_engine) CORNER=$(corner) MODE=$(mode) $(STA) scripts/flat_timing.tcl,flat_timing_$(mode)_$(corner)))) \
+		exit $$status
+
+check-clock-skew: $(PARTITION)/final.odb $(TOP)/final.odb
+	@status=0; $(foreach corner,slow fast,$(call check_run,calib_engine,\
+		$(call stage_env,calib_engine) CORNER=$(corner) $(STA) scripts/clock_skew.tcl,clock_skew_$(corner))) exit $$status
+
+check-scan: $(PARTITION)/final.odb $(TOP)/final.odb
+	bash scripts/scan_shift.sh --level element_group
+	bash scripts/scan_shift.sh --level calib_engine
+
+check-idle-power: $(PARTITION)/final.odb $(TOP)/final.odb
+	bash scripts/idle_power.sh --level element_group
+	bash scripts/idle_power.sh --level calib_engine
+
+# Damaged copies of the partition, each of which its check must fail
+check-routed-cases: $(PARTITION)/final.odb $(TOP)/final.odb
+	env LAYPNR="$(LAYPNR)" STA="$(STA)" BUILD=$(BUILD) bash tests/cases/run_routed_cases.sh
+
+# Every level to GDS and views, the own checks, then a whole sign-off run of each level, one at a time
+signoff: gds views own-checks signoff-levels
+
+signoff-levels: gds views
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --out $(BUILD)/signoff/$(level) &&) true

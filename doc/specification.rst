@@ -588,7 +588,16 @@ Budgets
    * - Item
      - Plan
    * - Cells
-     - 25,000 per partition and 17,000 at the top, 117,000 placed
+     - 30,500 per partition and 11,000 at the top, about 133,000 in all,
+       counted at synthesis with the macros. The first estimate was 25,000
+       and 17,000 (117,000); the first synthesis at ``LANES = 4`` gave 32,905
+       and 11,395, and after the area work of the corrector, the updater and
+       the reference former 30,464 and 10,918
+   * - Standard-cell area
+     - 0.406 mm2 per partition and about 0.28 mm2 at the top after scan
+       replacement, 1.90 mm2 in all. At 62% starting utilization with 2.53
+       mm2 of macros that needs a core of about 7.1 mm2, so the die misses
+       the 7 mm2 limit; about 1.70 mm2 of cells would fit
    * - Macro area
      - 571,430 um2 per partition, 242,022 um2 at the top, 2.53 mm2 in all
    * - SRAM read

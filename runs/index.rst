@@ -100,3 +100,48 @@ and area is the cell and macro area with utilization of the core.
      - 0
      - 0
      - 1,038,267 (73)
+   * - 010
+     - top
+     - GDS
+     - -1.17
+     - -78.41
+     - -0.02
+     - 0
+     - 0
+     - 6,409,158 (85)
+   * - 011
+     - partition
+     - ECO, promoted; slack and electrical passed
+     - 0.096
+     - 0
+     - 0.114
+     - 0
+     - 0
+     - 1,046,604 (74)
+   * - 012
+     - top
+     - ECO, not promoted
+     - -1.46
+     - -94.11
+     - 0.09
+     - 0
+     - 0
+     - 6,413,643 (85)
+   * - 013
+     - partition
+     - sign-off, all layout checks passed
+     - 0.096
+     - 0
+     - 0.114
+     - 0
+     - 0
+     - 475,177 cells (74)
+   * - 014
+     - partition
+     - sign-off, SIGNOFF PASS
+     - 0.096
+     - 0
+     - 0.114
+     - 0
+     - 0
+     - 475,177 cells (74)

@@ -29,8 +29,8 @@ First review
      - serious
      - The update uses ``conj(r)``. The errors ``r - e`` sum to zero over the
        lanes, so the common gain holds.
-     - model ``test_mean_held_10000_sweeps`` (and the ``conj(e)`` drift shown
-       in the same file); bench ``converge``
+     - model ``test_o1_mean_held_under_noise`` (which also shows the
+       ``conj(e)`` drift); bench ``converge``
    * - O2
      - With the default rows chip 0 carries 16 times the tone, and partial
        sums of uncoded traffic reach 16 times an integral before they
@@ -39,7 +39,7 @@ First review
      - serious
      - Register-set pre-shift on the broadcast integral, wrap-around
        accumulation, and a rule that the final estimate fits in 16+16 bits.
-     - model ``test_wraparound_partial_sums``; bench ``overflow``
+     - model ``test_o2_wraparound``; bench ``overflow``
    * - O3
      - A single-port read-modify-write cannot write on the cycle after the
        read, because the 1P read takes 5.93 ns after derates and is captured
@@ -47,8 +47,8 @@ First review
      - serious
      - Reads on even edges and each write three edges later on an odd edge,
        for the correlation and reference memories.
-     - bench ``model_case`` at ``N = 2``; placed timing at the slow corner
-       (``runs/``)
+     - bench ``model_case`` at ``N = 2``; partition sign-off slack
+       (``runs/014``)
    * - O4
      - A register read of an estimate would hold the bus for a whole period
        (about 5,800 fabric cycles of wait states at ``N = 2``).
@@ -62,8 +62,8 @@ First review
      - Divide by the number of enabled lanes, ``ceil(LANES/2)`` correlation
        memories, four sweep slots per subband at every ``LANES``, stream
        ports of ``4 x LANES`` elements.
-     - model ``test_lanes_2_3_4``; RTL elaborated and simulated at
-       ``LANES`` 2 and 3 by the lanes script
+     - model ``test_o5_lanes`` and ``test_o5_fixed_divisor_fails``; the
+       lanes check (``scripts/lanes_check.sh``) at ``LANES`` 2, 3 and 4
    * - L1
      - A reset of one side breaks the toggle handshake of the register
        bridge: a fabric reset creates an access, a sample reset repeats one
@@ -100,20 +100,21 @@ First review
      - serious
      - Utilization is defined for the block, as all cells and macros over
        the die's core. Routing-only regions carry placement blockages.
-     - floorplan check script in CI
+     - floorplan check in CI (``make check-floorplan``); the die still
+       misses 7 mm2 (``signoff/pending``)
    * - B2
      - The SRAM read path has 0.02 ns of margin after derates.
      - serious
      - Every SRAM clock pin runs 0.3 to 0.4 ns ahead of its capture flops.
-     - worst SRAM read path per level after placement and after the tree
-       (``runs/``)
+     - worst SRAM read path per level at each stage (``runs/001`` and
+       ``runs/002``); partition sign-off slack (``runs/014``)
    * - B3
      - SRAM input hold is up to 1.2 ns at the slow corner, about 1,600 delay
        cells if nothing else is done.
      - minor
      - The clock advance of B2 removes most of it; delay cells at the macro
        edges for the rest.
-     - hold at both corners in sign-off
+     - hold at both corners in the partition's sign-off (``runs/014``)
    * - B4
      - Counted from the clock source, 1.9 ns would be left for the injection
        outputs.
@@ -142,7 +143,7 @@ First review
        0.7 ns of skew.
      - minor
      - A lockup latch where a chain leaves or enters a partition.
-     - scan shift simulation
+     - scan shift flush (``scripts/scan_shift.sh``)
 
 Second reading
 --------------
@@ -169,7 +170,7 @@ Second reading
      - serious
      - Each chip's term is divided by the lane count with ties to even
        before the wrap-around accumulation.
-     - model ``test_reference_no_wrap``; bench ``overflow``
+     - model ``test_reference_of_4000``; bench ``overflow``
    * - S3
      - Nothing restores the common gain, so biased rounding of the mean
        walks it away (about 50% in a minute at ``N = 2``).
@@ -177,7 +178,8 @@ Second reading
      - Ties to even in the mean, and ``ANCHOR``: one healthy lane is held in
        the sweep and stays in the mean, so the common response settles at
        the anchor's.
-     - model ``test_anchor_long_run``; bench ``lanes``
+     - model ``test_anchor_long_run`` and ``test_divisor_near_ties``; bench
+       ``lanes``
    * - S4
      - A fabric reset clears the request toggle, and with unequal
        synchronizer delays the sample half sees a new access with stale

@@ -171,7 +171,12 @@ foreach layer $trunk_layers {
 # The other routing layers keep their own width in the rule, so that the router
 # is told every layer's width.
 set layer_widths {}
-foreach {-> layer body} [regexp -all -inline {\nLAYER\s+(\w+)\s*\n(.*?)\nEND\s+\1\M} $lef] {
+# Layers are cut out one name at a time: a single pattern with a back reference
+# takes minutes on this LEF.
+foreach {-> layer} [regexp -all -inline {\nLAYER\s+(\w+)\s*\n} $lef] {
+    if {![regexp "\\nLAYER\\s+$layer\\s*\\n(.*?)\\nEND\\s+$layer\\M" $lef -> body]} {
+        fail "[kit_name $tech_lef]: layer $layer has no END"
+    }
     if {![regexp {\mTYPE\s+ROUTING\s*;} $body]} continue
     if {![regexp {\n\s*WIDTH\s+([0-9.]+)\s*;} $body -> min_width] || ![string is double -strict $min_width]} {
         fail "[kit_name $tech_lef]: no WIDTH on $layer"

@@ -145,3 +145,21 @@ and area is the cell and macro area with utilization of the core.
      - 0
      - 0
      - 475,177 cells (74)
+   * - 015
+     - top
+     - global route, not routed
+     - -1.04
+     - -57.07
+     - -0.01
+     - 74
+     - not routed
+     - 6,414,948 (85)
+   * - 016
+     - top
+     - GDS, clean build
+     - 0.00
+     - 0
+     - 0.03
+     - 0
+     - 0
+     - 6,398,194 (85)

@@ -118,3 +118,13 @@ reason = "scan flops, lockup latches and chains are inserted by the layout flow 
 workload = "test=workload,seed=1"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+
+[[allow]]
+what = "latch"
+names = ["scan_entry_latch_*", "scan_exit_latch_*"]
+reason = "lockup latches where a scan chain enters or leaves a partition, because the skew across the hierarchy exceeds a direct shift path's hold"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[1*]", "ahb_haddr[2*]", "ahb_haddr[3*]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "the register map decodes ahb_haddr[15:0]; bursts are served as single transfers, so SEQ and NONSEQ are alike, and the protection and lock signals are ignored, as the interface states"

@@ -65,7 +65,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "element_group"
 lef = "$partition_views/element_group.lef"
-gds = "$partition_views/element_group.gds"
+gds = "$partition_views/final.gds"
 lib = { slow = "$partition_views/element_group_slow.lib", typical = "$partition_views/element_group_typ.lib", fast = "$partition_views/element_group_fast.lib" }
 
 # Register bridge, fabric to sample
@@ -110,7 +110,7 @@ reason = "held inactive by case analysis while the chains shift"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "g_group*/scan_in*"]
 stage = "layout"
 reason = "scan flops, lockup latches and chains are inserted by the layout flow after synthesis"
 

@@ -163,3 +163,21 @@ and area is the cell and macro area with utilization of the core.
      - 0
      - 0
      - 6,398,194 (85)
+   * - 017
+     - top
+     - sign-off, 18 checks passed
+     - -0.157
+     - -0.61
+     - -0.039
+     - 0
+     - 0
+     - 389,790 cells (85)
+   * - 018
+     - top
+     - ECO, not promoted
+     - -1.09
+     - -4.21
+     - 0.09
+     - 0
+     - 0
+     - 6,405,431 (85)

@@ -110,7 +110,7 @@ reason = "held inactive by case analysis while the chains shift"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "g_group*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, lockup latches and chains are inserted by the layout flow after synthesis"
 

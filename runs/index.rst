@@ -181,3 +181,12 @@ and area is the cell and macro area with utilization of the core.
      - 0
      - 0
      - 6,405,431 (85)
+   * - 019
+     - top
+     - sign-off, 24 checks passed
+     - -0.157
+     - -0.61
+     - -0.039
+     - 0
+     - 0
+     - 389,790 cells (85)

@@ -14,6 +14,7 @@ calib_engine,exceptions,16
 calib_engine,hold_slack_ns,-0.03876
 calib_engine,max_delays_ns,6.667
 calib_engine,period_ns,6.667
+calib_engine,power_mw,188.169
 calib_engine,setup_slack_ns,-0.156704
 calib_engine,synth_cells,10979
 calib_engine,timed_endpoints,17023

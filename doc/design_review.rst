@@ -204,3 +204,41 @@ Second reading
        as an input, and resets the slave directly, which answers from the
        first cycle.
      - bench ``reset_fabric``
+
+Found in the layout
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The plan puts the register interface at the west end of the south
+       strip, but every partition input that it drives (rows, broadcast and
+       window) lands on the partitions' east edges. Its wires either overload
+       the west column (365 nets for 252 tracks) or cross the whole strip,
+       and the placer spreads the register block up the east column, where
+       the bridge's write data misses setup by 0.16 ns.
+     - serious
+     - Open. Ground for the block near the foot of the east column, or a
+       pipeline stage in the bridge's write path.
+     - runs 015 and 019; ``signoff/pending``
+   * - F2
+     - The partitions' scan inputs are driven through lockup latches that the
+       chain stitching inserts, so the equivalence proofs cannot pair those
+       pins with the RTL, which drives them from the scan ports.
+     - minor
+     - Open. The entry latches move into the RTL as cells.
+     - run 019; ``signoff/pending``
+   * - F3
+     - The window fields from the register block reached the far weight
+       memory through 2.2 ns of top wire and 4.3 ns of partition logic.
+     - serious
+     - The window is registered at the partition input; the acknowledge
+       comes one cycle later, inside the interface's 16 cycles.
+     - partition sign-off, run 014

@@ -1,7 +1,11 @@
 # Tool command lines for the Makefile
 
+# Threads of every layout run, fixed, since runs repeat exactly only at one count
+FLOW_THREADS ?= 8
+export FLOW_THREADS
+
 GATESYN  ?= gatesyn
-LAYPNR   ?= laypnr -no_init -no_splash -threads 8 -exit
+LAYPNR   ?= laypnr -no_init -no_splash -threads $(FLOW_THREADS) -exit
 OPENROAD ?= env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 8 -exit
 POPPY    ?= poppy
 EQCHECK  ?= eqcheck

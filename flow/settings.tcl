@@ -5,7 +5,9 @@ set build_dir $::env(BUILD_DIR)
 set flow_dir  $::env(FLOW_DIR)
 file mkdir $build_dir/reports
 
-set_thread_count [expr {min([cpu_count], 8)}]
+# Runs repeat exactly only at a fixed thread count.
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+set_thread_count $thread_count
 
 # Kit
 # The ORFS platform's views are the ones that sign-off reads, so they win

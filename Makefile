@@ -47,7 +47,7 @@ stage_env = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=$(FLOW) NETLIST=$(BU
 	synth-calib_engine floorplan-calib_engine pdn-calib_engine place-calib_engine picture-calib_engine doc-picture clean \
 	cts-element_group route-element_group finish-element_group gds-element_group eco-element_group \
 	cts-calib_engine route-calib_engine finish-calib_engine gds-calib_engine eco-calib_engine \
-	signoff-element_group signoff-slack-element_group promote-eco-element_group promote-eco-calib_engine
+	signoff-element_group signoff-slack-element_group promote-eco-calib_engine
 
 all: gds picture
 
@@ -71,7 +71,7 @@ cts-element_group: $(PARTITION)/cts.odb
 route-element_group: $(PARTITION)/route.odb
 finish-element_group: $(PARTITION)/final.odb
 gds-element_group: $(PARTITION)/final.gds
-eco-element_group: $(PARTITION)/eco/final.gds
+eco-element_group: $(PARTITION)/final.odb
 picture-element_group: $(PARTITION)/element_group_placed.png $(PARTITION)/element_group_final.png
 
 synth-calib_engine: $(TOP)/synth.v
@@ -131,13 +131,20 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb $(FLOW)/$(1)/cts.tcl $(FLOW)/comm
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/cts.odb $(FLOW)/$(1)/route.tcl $(FLOW)/common/route.tcl
 	$$(call stage_env,$(1)) $$(call layout,$(1),$(FLOW)/$(1)/route.tcl,route)
 
-$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/route.odb $(FLOW)/$(1)/finish.tcl $(FLOW)/common/finish.tcl
+$($(1)_ROUTED)/final.odb $($(1)_ROUTED)/final.def: $(BUILD)/$(1)/route.odb $(FLOW)/$(1)/finish.tcl $(FLOW)/common/finish.tcl
 	$$(call stage_env,$(1)) $$(call layout,$(1),$(FLOW)/$(1)/finish.tcl,finish)
 
-# Only run when sign-off shows residual violations on the routed layout
-$(BUILD)/$(1)/eco/final.odb: $(BUILD)/$(1)/final.odb $(FLOW)/$(1)/eco.tcl $(FLOW)/common/eco.tcl
+$($(1)_ECO)/final.odb $($(1)_ECO)/final.def: $($(1)_ROUTED)/final.odb $(FLOW)/$(1)/eco.tcl $(FLOW)/common/eco.tcl \
+		$(FLOW)/common/incremental.tcl
 	$$(call stage_env,$(1)) $$(call layout,$(1),$(FLOW)/$(1)/eco.tcl,eco)
 endef
+# The partition's ECO is part of its flow: the routed layout goes to routed/,
+# and the ECO on it writes the final views that the top is built against and
+# that sign-off reads. The top's ECO is a separate stage, run on demand.
+element_group_ROUTED := $(PARTITION)/routed
+element_group_ECO    := $(PARTITION)
+calib_engine_ROUTED  := $(TOP)
+calib_engine_ECO     := $(TOP)/eco
 $(foreach level,element_group calib_engine,$(eval $(call level_stages,$(level))))
 
 $(TOP)/floorplan.odb: $(PARTITION_VIEWS)
@@ -155,9 +162,6 @@ $(PARTITION)/final.gds: $(PARTITION)/final.def $(FLOW)/common/gds_merge.py
 $(TOP)/final.gds: $(TOP)/final.def $(PARTITION)/final.gds $(FLOW)/common/gds_merge.py
 	$(call stream,calib_engine,$(PARTITION)/element_group.lef,$(PARTITION)/final.gds,$(TOP))
 
-$(PARTITION)/eco/final.gds: $(PARTITION)/eco/final.odb $(FLOW)/common/gds_merge.py
-	$(call stream,element_group,,,$(PARTITION)/eco)
-
 $(TOP)/eco/final.gds: $(TOP)/eco/final.odb $(PARTITION)/final.gds $(FLOW)/common/gds_merge.py
 	$(call stream,calib_engine,$(PARTITION)/element_group.lef,$(PARTITION)/final.gds,$(TOP)/eco)
 
@@ -174,9 +178,6 @@ $(PARTITION)/element_group_%.lib: $(PARTITION)/final.odb $(FLOW)/element_group/v
 
 # An ECO result that sign-off accepts takes the place of the level's final views
 promote = for f in odb def v sdc spef gds; do cp $(BUILD)/$(1)/eco/final.$$f $(BUILD)/$(1)/final.$$f; done
-
-promote-eco-element_group: $(PARTITION)/eco/final.gds
-	$(call promote,element_group)
 
 promote-eco-calib_engine: $(TOP)/eco/final.gds
 	$(call promote,calib_engine)

@@ -8,6 +8,7 @@ source $flow_dir/common/sram_clock.tcl
 source $flow_dir/common/scan_check.tcl
 source $flow_dir/common/incremental.tcl
 
+set eco_source_dir $build_dir
 set eco_dir $build_dir/eco
 set ::clock_tree_built 1
 load_stage final {slow fast}

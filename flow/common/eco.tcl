@@ -8,7 +8,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_tru
 foreach layer [array names layer_adjustment] {
   set_global_routing_layer_adjustment $layer $layer_adjustment($layer)
 }
-read_spef $build_dir/final.spef
+read_spef $eco_source_dir/final.spef
 report_stage eco_before
 
 set block [ord::get_db_block]

@@ -25,6 +25,25 @@ if {[check_scan_chains $build_dir/reports/place_scan.rpt]} {
 # Port buffers
 buffer_ports -buffer_cell $port_buffer_cell
 
+# The timing repairs remove buffers that stand in a path's way, port buffers
+# too, which left 28 top inputs wired straight into logic. Sign-off wants a
+# buffer at every port, so these are kept as placed.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $port_buffer_cell} {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+puts "place: $port_buffers port buffers kept"
+
 # Reset trees
 if {$level in $reset_tree_levels} {
   rebuild_reset_trees $reset_tree_min_loads $scan_tree_buffer $scan_tree_fanout

@@ -1,8 +1,9 @@
 // Register map of the engine in the sample domain, served one access at a time.
-// Register accesses are answered in the cycle after the request, with refused
-// writes ending in ERROR and changing nothing. A WEIGHT access is passed to the
-// lane's partition and answered when the partition acknowledges it, while a posted
-// read is started by WIN_REQUEST and collected into WIN_DATA in the background.
+// An access is decoded in the cycle after the request and answered in the next,
+// with refused writes ending in ERROR and changing nothing. A WEIGHT access is
+// passed to the lane's partition and answered when the partition acknowledges it,
+// while a posted read is started by WIN_REQUEST and collected into WIN_DATA in
+// the background.
 
 module control_registers #(
   parameter int LANES = 4
@@ -231,6 +232,27 @@ module control_registers #(
   // writes only.
   assign error = !mapped || (weight_page && refused) || (reg_write && (read_only || refused));
 
+  // Decode stage
+  // The refusal checks compare the write data with the row registers, which
+  // sit beside the partitions' pins up the east column, and the outcome enables
+  // those same registers. The outcome is registered here, so the access is
+  // carried out one cycle after the request. The bridge holds the address and
+  // data for the whole access.
+  logic access_valid;
+  logic access_error;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_valid <= 1'b0;
+      access_error <= 1'b0;
+    end else begin
+      access_valid <= reg_req;
+      if (reg_req) begin
+        access_error <= error;
+      end
+    end
+  end
+
   // Clock gates
   // Every gated register also keeps its own load condition, so an enable only has to be
   // high whenever the register may load and can be left open longer.
@@ -243,21 +265,21 @@ module control_registers #(
 
   clock_gate u_access_gate (
     .clk         (clk),
-    .enable      (!rst_n || reg_req || state != READY),
+    .enable      (!rst_n || access_valid || state != READY),
     .test_enable (test_enable),
     .gated_clk   (access_clk)
   );
 
   clock_gate u_shadow_gate (
     .clk         (clk),
-    .enable      (!rst_n || (reg_req && reg_write)),
+    .enable      (!rst_n || (access_valid && reg_write)),
     .test_enable (test_enable),
     .gated_clk   (shadow_clk)
   );
 
   clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (!rst_n || reg_req || win_pending),
+    .enable      (!rst_n || access_valid || win_pending),
     .test_enable (test_enable),
     .gated_clk   (window_clk)
   );
@@ -280,8 +302,8 @@ module control_registers #(
       mem_req <= '0;
       case (state)
         READY: begin
-          if (reg_req) begin
-            if (weight_page && !error) begin
+          if (access_valid) begin
+            if (weight_page && !access_error) begin
               mem_req[weight_target] <= 1'b1;
               state <= WEIGHT_WAIT;
             end else begin
@@ -312,16 +334,16 @@ module control_registers #(
     end else begin
       case (state)
         READY: begin
-          if (reg_req) begin
-            if (weight_page && !error) begin
+          if (access_valid) begin
+            if (weight_page && !access_error) begin
               mem_write <= reg_write;
               mem_lane <= weight_lane;
               mem_addr <= reg_addr[9:2];
               mem_wdata <= reg_wdata;
               weight_partition <= weight_target;
             end else begin
-              reg_error <= error;
-              reg_rdata <= (reg_write || error) ? 32'd0 : read_value;
+              reg_error <= access_error;
+              reg_rdata <= (reg_write || access_error) ? 32'd0 : read_value;
             end
           end
         end
@@ -353,7 +375,7 @@ module control_registers #(
       for (int k = 0; k < ELEMENTS; k++) begin
         cfg_rows[5*k +: 5] <= 5'(k + 1);
       end
-    end else if (state == READY && reg_req && reg_write && !error) begin
+    end else if (state == READY && access_valid && reg_write && !access_error) begin
       if (row_page) begin
         for (int k = 0; k < ELEMENTS; k++) begin
           if (4'(k) == row_index) begin
@@ -402,7 +424,7 @@ module control_registers #(
   // Posted window reads
   logic win_start;
 
-  assign win_start = state == READY && reg_req && reg_write && !error && low_page && word == WORD_WIN_REQUEST;
+  assign win_start = state == READY && access_valid && reg_write && !access_error && low_page && word == WORD_WIN_REQUEST;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

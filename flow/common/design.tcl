@@ -36,10 +36,15 @@ proc read_libraries {corners} {
 }
 
 # The constraints read the long-life set-up, whose hold derate follows the
-# corner of the session. With two corners loaded its fast-corner hold derate
-# is left out, and the flow's hold margin stands in for it.
+# corner of the session. A session with both corners takes the fast corner's
+# further early derate of data at both, so that hold repair at the fast corner
+# times as sign-off does. Only hold at the slow corner is judged more strictly.
 proc read_constraints {corners} {
-  set ::LONGLIFE_ROLE [expr {[llength $corners] == 1 ? $corners : ""}]
+  if {[llength $corners] == 1} {
+    set ::LONGLIFE_ROLE $corners
+  } else {
+    set ::LONGLIFE_ROLE [expr {"fast" in $corners ? "fast" : ""}]
+  }
   read_sdc $::env(SDC_FILE)
 }
 
@@ -49,6 +54,17 @@ proc load_stage {stage corners} {
   read_db $build_dir/$stage.odb
   read_constraints $corners
   source $platform_dir/setRC.tcl
+}
+
+# Electrical repair of every net
+# The constraints hold scan_en and test_mode constant, and the repair leaves
+# constant nets alone, while sign-off judges their edges too. The case
+# analysis is lifted for the repair and read again after it.
+proc repair_all_nets {corners} {
+  global slew_margin cap_margin
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  read_constraints $corners
 }
 
 proc save_stage {stage} {

@@ -22,9 +22,10 @@ set block [ord::get_db_block]
 set snapshot [layout_snapshot]
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_all_nets {slow fast}
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+repair_all_nets {slow fast}
 detailed_placement
 set touched [unwire_changes $snapshot]
 global_route -end_incremental

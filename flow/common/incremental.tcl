@@ -65,7 +65,7 @@ proc repair_hold_routed {spef} {
     return
   }
   repair_timing -hold -hold_margin $hold_margin
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_all_nets {slow fast}
   detailed_placement
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {

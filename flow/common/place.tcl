@@ -11,8 +11,24 @@ foreach layer [array names layer_adjustment] {
 # again under the fan-out limit once they are placed.
 repair_tie_fanout
 
+# Synchronizers
+# No buffer may stand between a synchronizer's two stages, and the repairs,
+# the one inside timing-driven placement too, buffer their nets like any
+# other. They are held, except while the chains are stitched.
+proc hold_synchronizer_nets {held} {
+  global sync_first_stage_pattern
+  foreach inst [[ord::get_db_block] getInsts] {
+    set q [$inst findITerm Q]
+    if {[string match $sync_first_stage_pattern [$inst getName]] && $q ne "NULL" && [$q getNet] ne "NULL"} {
+      [$q getNet] setDoNotTouch $held
+    }
+  }
+}
+
 # Global placement
+hold_synchronizer_nets 1
 global_placement -timing_driven -routability_driven -density $place_density
+hold_synchronizer_nets 0
 
 # Scan chains
 source $flow_dir/common/scan_stitch.tcl
@@ -21,28 +37,10 @@ source $flow_dir/common/scan_check.tcl
 if {[check_scan_chains $build_dir/reports/place_scan.rpt]} {
   error "scan: chain trace failed, see reports/place_scan.rpt"
 }
+hold_synchronizer_nets 1
 
 # Port buffers
 buffer_ports -buffer_cell $port_buffer_cell
-
-# The timing repairs remove buffers that stand in a path's way, port buffers
-# too, which left 28 top inputs wired straight into logic. Sign-off wants a
-# buffer at every port, so these are kept as placed.
-set port_buffers 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq $port_buffer_cell} {
-      $inst setDoNotTouch 1
-      incr port_buffers
-    }
-  }
-}
-puts "place: $port_buffers port buffers kept"
 
 # Reset trees
 if {$level in $reset_tree_levels} {
@@ -54,14 +52,38 @@ if {$level in $reset_tree_levels} {
 # reached 1.2 ns over the partition's width.
 rebuild_reset_trees $test_enable_tree_fanout $test_enable_tree_buffer $test_enable_tree_fanout SCE $clock_gate_cells
 
+# A test enable root at the top was sized down to sg13g2_buf_1 by a repair
+# that saw its net as constant, and then drove 1.26 mm with a 1.57 ns edge.
+# The trees' roots are kept as built.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *_tree_root [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Kept buffers
+# The timing repairs remove buffers that stand in a path's way, port buffers
+# too, which left 28 top inputs wired straight into logic. Sign-off wants a
+# buffer at every port, so the ones that buffer_ports placed are kept.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]] && [[$inst getMaster] getName] eq $port_buffer_cell} {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+puts "place: $port_buffers port buffers kept"
+
 # Electrical repair
-# The constraints hold scan_en and test_mode constant, and the repair leaves
-# constant nets alone, so the clock gates' test enable had slews of over 1 ns.
-# The case analysis is lifted for this repair and read again after it.
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-read_constraints slow
+repair_all_nets slow
 
 # Legalization
 detailed_placement
@@ -74,8 +96,9 @@ check_placement -verbose
 # again, so timing is repaired on both sides of a second electrical repair.
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_all_nets slow
 repair_timing -setup -skip_pin_swap
+repair_all_nets slow
 detailed_placement
 check_placement -verbose
 

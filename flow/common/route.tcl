@@ -18,9 +18,10 @@ report_stage grt_first
 
 # Repair on global routes
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_all_nets {slow fast}
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+repair_all_nets {slow fast}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -39,6 +39,14 @@ set_load 0.015 [all_outputs]
 source /opt/signoff/sdc.tcl
 set sample_clock [at_mean_arrival clk_sample]
 
+# Every functional input is driven by a top register, so nothing reaches the
+# pin before that register's clock-to-output, 0.12 ns at the fast corner with
+# its derates. The budget's least outside delay is 0.1 ns, which keeps the hold
+# repair from padding every input path, and the paths across the boundary are
+# timed whole by flat timing of the hierarchy. The scan inputs come from
+# lockup latches and keep 0.
+set input_min 0.1
+
 # A top register at the partition's edge drives every input and takes every
 # output, and 1.0 ns of each such path lies outside.
 
@@ -46,20 +54,20 @@ set sample_clock [at_mean_arrival clk_sample]
 set lane_inputs [get_ports {lane_in_data[*] lane_in_valid lane_in_sof}]
 set lane_outputs [get_ports {lane_out_data[*] lane_out_valid lane_out_sof}]
 set_input_delay {*}$sample_clock -max 1.0 $lane_inputs
-set_input_delay {*}$sample_clock -min 0.0 $lane_inputs
+set_input_delay {*}$sample_clock -min $input_min $lane_inputs
 set_output_delay {*}$sample_clock -max 1.0 $lane_outputs
 set_output_delay {*}$sample_clock -min 0.0 $lane_outputs
 
 # Broadcast
 set broadcast_inputs [get_ports {bcast_data[*] bcast_valid bcast_mode bcast_first bcast_subband[*] bcast_chip[*] bcast_preshift[*] bcast_mu[*] bcast_hold[*]}]
 set_input_delay {*}$sample_clock -max 1.0 $broadcast_inputs
-set_input_delay {*}$sample_clock -min 0.0 $broadcast_inputs
+set_input_delay {*}$sample_clock -min $input_min $broadcast_inputs
 
 # Code chips
 set code_inputs [get_ports {code_rows[*] code_period_start code_chip[*] code_sign_load}]
 set code_outputs [get_ports {code_inj[*] code_sign[*]}]
 set_input_delay {*}$sample_clock -max 1.0 $code_inputs
-set_input_delay {*}$sample_clock -min 0.0 $code_inputs
+set_input_delay {*}$sample_clock -min $input_min $code_inputs
 set_output_delay {*}$sample_clock -max 1.0 $code_outputs
 set_output_delay {*}$sample_clock -min 0.0 $code_outputs
 
@@ -67,13 +75,13 @@ set_output_delay {*}$sample_clock -min 0.0 $code_outputs
 set window_inputs [get_ports {mem_req mem_write mem_lane[*] mem_addr[*] mem_wdata[*] mem_est_req mem_est_lane[*] mem_est_addr[*]}]
 set window_outputs [get_ports {mem_ack mem_rdata[*] mem_est_ack mem_est_rdata[*] mem_init_done}]
 set_input_delay {*}$sample_clock -max 1.0 $window_inputs
-set_input_delay {*}$sample_clock -min 0.0 $window_inputs
+set_input_delay {*}$sample_clock -min $input_min $window_inputs
 set_output_delay {*}$sample_clock -max 1.0 $window_outputs
 set_output_delay {*}$sample_clock -min 0.0 $window_outputs
 
 # Reset, registered at the top
 set_input_delay {*}$sample_clock -max 1.0 [get_ports rst_n]
-set_input_delay {*}$sample_clock -min 0.0 [get_ports rst_n]
+set_input_delay {*}$sample_clock -min $input_min [get_ports rst_n]
 
 # Scan chains
 set_input_delay {*}$sample_clock -max 1.0 [get_ports {scan_in[*]}]

@@ -103,7 +103,14 @@ set ring_width        5.0
 set ring_spacing      2.0
 
 # Placement
-set place_density 0.70
+# The foot of the east column, where the clock root, the beam inputs, the
+# sequencer and the register block meet, packed to full rows at 0.70 at the
+# top and its first global route overflowed there.
+array set place_densities {
+  element_group 0.70
+  calib_engine  0.60
+}
+set place_density $place_densities($level)
 set slew_margin   10
 set cap_margin    10
 # Metal2 carries the cells' pins, so global routing keeps most of it free.

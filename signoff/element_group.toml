@@ -17,11 +17,11 @@ sdc = ["constraints/element_group.shift.sdc"]
 [timing]
 max_fanout = 8
 
-# Every port has a top register at the boundary, and 1.0 ns of the
-# path lies outside the partition.
+# Every port has a top register at the boundary, and between 0.1 and 1.0 ns
+# of the path lies outside the partition.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 1.0]
+input_ns = [0.1, 1.0]
 output_ns = [0.0, 1.0]
 driver = "sg13g2_buf_2"
 load_ff = 15

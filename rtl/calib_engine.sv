@@ -440,8 +440,8 @@ module calib_engine #(
   end
 
   // Code rows
-  // The rows only change in the cycle after a register access, so the copy is reloaded one
-  // cycle after every access and throughout a reset.
+  // The rows only change with the acknowledge of a register access, so the copy is reloaded
+  // one cycle after every acknowledge and throughout a reset.
   logic [5*ELEMENTS-1:0] code_rows_q;
   logic                  rows_load_q;
   logic                  rows_clk;
@@ -450,7 +450,7 @@ module calib_engine #(
     if (!rst_n) begin
       rows_load_q <= 1'b1;
     end else begin
-      rows_load_q <= reg_req;
+      rows_load_q <= reg_ack;
     end
   end
 

@@ -276,7 +276,8 @@ except where the table says otherwise.
    * - ``mem_rdata``
      - out
      - 32
-     - Weight read data, valid with ``mem_ack``
+     - Weight read data, valid with ``mem_ack``. The top takes it only in
+       that cycle
    * - ``mem_est_req``
      - in
      - 1
@@ -293,7 +294,8 @@ except where the table says otherwise.
    * - ``mem_est_rdata``
      - out
      - 32
-     - Estimate ``{I, Q}``, valid with ``mem_est_ack``
+     - Estimate ``{I, Q}``, valid with ``mem_est_ack``. The top takes it only
+       in that cycle
    * - ``mem_init_done``
      - out
      - 1
@@ -314,9 +316,14 @@ at least one cycle before the first word of a chip to its last. When the bus
 is free they change 8 cycles ahead. At ``CHIP_FRAMES = 2`` the broadcast is
 continuous and the lead is one cycle, so the partition takes the header and
 ``code_sign`` with each word. ``code_sign_load`` comes with chip 0's header,
-which is harmless because every row's chip 0 sign is +1. In reference mode the word for subband ``m`` comes exactly at cycle
-``T0 + 4m`` of the sweep, and ``bcast_mu`` and ``bcast_hold`` are stable from
-``T0`` until 64 cycles after the last word.
+which is harmless because every row's chip 0 sign is +1.
+
+In reference mode the word for subband ``m`` comes exactly in cycle
+``T0 + 8m``, where ``T0`` is 32 cycles after the last integral word of chip 31.
+``bcast_mode`` is 1 from ``T0 - 16`` to ``T0 + 2103`` and drops 64 cycles
+after the last word. ``bcast_mu`` and ``bcast_hold`` are stable for that whole
+time. The specification (*Sweep schedule*) gives every memory access that
+follows from a word.
 
 Port budgets of the partition are derived from the top's: a partition input is
 driven by a top register placed at the partition edge, and an output feeds
@@ -466,14 +473,24 @@ Where requests meet
 
    * - Requests
      - Outcome
-   * - Port-A corrector read and port-B write (sweep, init or window) of the
-       same weight address in one cycle
-     - The write waits one cycle. The read returns the old word
+   * - Port-A corrector read and port-B write (sweep or window) of the same
+       weight address in one cycle
+     - The read returns the old word and the write is held back. A sweep
+       write goes one cycle later. A window write goes in the next cycle that
+       the sweep leaves free, so it never takes a sweep slot. If port A reads
+       the same address again in the next cycle, which happens only at
+       address 0 (two starts of frame in a row, or a wrap from subband 255 to
+       0 followed by a start of frame), the held write goes ahead and that
+       read is skipped. Its sample takes the old word, which the memory's
+       output still holds
    * - Port-A read and port-B read of the same address
      - Both return the stored word
    * - ``WEIGHT`` write and the sweep on the same weight
      - If the write lands between the sweep's read and its write of that
-       weight, the sweep's result overwrites it. Otherwise the later one wins
+       weight, the sweep's result overwrites it. For lane ``k`` of a
+       partition and subband ``m`` that is a write that reaches the weight
+       memory in cycles ``T0 + 8m + 5 + 2k`` to ``T0 + 8m + 9 + 2k``.
+       Otherwise the later one wins
    * - ``WEIGHT`` write and the corrector
      - Samples read before the write use the old weight, those read after it
        the new one. The order within the cycle of the write is as for the
@@ -485,6 +502,14 @@ Where requests meet
        complete only between a period's chip 31 and the next chip 0
    * - Posted reference read and the reference former
      - As for the estimate
+   * - Posted estimate read and the sweep
+     - The correlation memories are free for posted reads only in the cycles
+       ``T0 + 8m + 7``, so the read waits up to seven cycles for its slot.
+       The word returned is the complete estimate
+   * - Posted reference read and the sweep
+     - The sweep reads the reference memory in one cycle of eight, so the
+       read waits one cycle at most. The word returned is the complete
+       reference
    * - Write of a shadow register in mid-period
      - No effect on any running period; used from the next period start
    * - Write of ``CONTROL`` in mid-period

@@ -67,7 +67,7 @@ sizing parameter (4, range 2 to 4). Partition ``p`` serves the elements
      - Walsh chip sign for injection and for despreading
    * - ``lms_updater``
      - partition
-     - Complex weight update, one per cycle
+     - Complex weight update, one every two cycles
    * - ``sram_2p_256x32``, ``sram_1p_256x64``, ``sram_1p_256x32``,
        ``clock_gate``, ``sync_2ff``, ``reset_sync``
      - both
@@ -127,7 +127,9 @@ bit of gain headroom and one fraction bit.
 
 The corrected frame leaves on the east side exactly 8 cycles after it entered
 on the west side, on every lane. Corrected-output valid stays low until all
-four partitions have finished their weight initialization.
+four partitions have finished their weight initialization. Each sample uses the
+weight stored before the clock edge that ends its port-A read, also when port B
+writes that weight in the same cycle (see *Memories*).
 
 .. list-table:: Corrector pipeline
    :header-rows: 1
@@ -262,6 +264,21 @@ codes cancel. ``PRE_SHIFT`` must be chosen so that every final estimate fits
 in 16+16 bits. The first chip writes without reading, so the memories need no
 clear pass. Despreading runs in every lane, enabled or not.
 
+Cycle numbers from here on count clock cycles at the partition ports. The
+reference former sees the broadcast bus in the same cycle as the partitions.
+A memory access in cycle ``c`` has its enable high during ``c`` and takes
+place at the clock edge that ends ``c``. The first word of a chip is on
+the bus 11 cycles after the chip's last beam sample was in the beam register,
+and the words follow exactly two cycles apart, so the last one comes 521
+cycles after that sample. At ``CHIP_FRAMES = 2`` the chips therefore follow
+each other on the bus without a gap.
+
+For a word on the bus in cycle ``b``, each correlation memory reads the two
+estimates of the subband in cycle ``b`` and writes the two sums in cycle
+``b + 3``. Reads and writes thus fall in alternate cycles and never meet.
+Posted estimate reads take the cycles with neither, so at ``CHIP_FRAMES = 2``
+no cycle is free for them while chips are broadcast.
+
 Reference
 ~~~~~~~~~
 
@@ -320,6 +337,11 @@ sum of 16 estimates:
 Ties to even keep the rounding of the mean unbiased. With all 16 lanes enabled
 ``R = 4096`` and ``t = rne(S*a, 4)``.
 
+The reference memory is single-port as well. For an integral word on the bus
+in cycle ``b`` it reads ``r(s)`` in cycle ``b + 4`` and writes the new sum in
+cycle ``b + 7``, so its reads and writes also fall in alternate cycles. Chip 0
+writes without reading. Posted reference reads take the cycles with neither.
+
 LMS sweep
 ~~~~~~~~~
 
@@ -359,10 +381,108 @@ and without the anchor the common response fell to 0.84 of its start in
 initial spread converges more slowly (650 sweeps to 1% at 16 lanes, against
 65 without it), because the common response also moves to the anchor's.
 
-The sweep does one update per cycle with the lanes taken in turn: lane ``k``
-in cycle ``4m + k`` for subband ``m``, four slots per subband at every
-``LANES``. Each weight memory's port B sees one read and one write every four
-cycles, and the sweep takes 1024 cycles.
+Sweep schedule
+~~~~~~~~~~~~~~
+
+The reference reaches the partitions on the broadcast bus, which is otherwise
+idle during the sweep. We call ``T0`` the cycle in which its first word is on
+the bus. ``T0`` comes 32 cycles after the last word of chip 31, ``bcast_mode``
+turns to reference 16 cycles before ``T0``, and ``r(m)`` is on the bus in
+cycle ``T0 + 8m``. The 256 words take 2,048 cycles.
+
+Each word starts four slots of two cycles, one for each lane in the order 0 to
+3. The slot of a lane that the partition does not have stays empty, so the
+schedule is the same at every ``LANES``. The updater forms each complex
+product over the two cycles of its slot with two multipliers, the real part
+first, and for the imaginary part the same operand registers are swapped. It
+makes one update every two cycles with four multipliers, and its results are
+those of the arithmetic above, bit for bit. Every access of lane ``k`` for
+subband ``m`` is in the table below. For lane 1 and subband 2, for example,
+the weight is read in cycle ``T0 + 22`` and written in cycle ``T0 + 28``.
+
+.. list-table:: Sweep accesses for lane ``k`` and subband ``m``
+   :header-rows: 1
+
+   * - Cycle
+     - Access
+   * - ``T0 + 8m - 3``
+     - Reference memory read of ``r(m)`` at the top
+   * - ``T0 + 8m``
+     - ``r(m)`` on the bus. Correlation memory read of ``e(m)`` of both lanes
+       of each pair
+   * - ``T0 + 8m + 1``
+     - The updater copies ``r(m)`` from the partition's broadcast register
+       and holds it until the end of ``T0 + 8m + 9``
+   * - ``T0 + 8m + 2 + 2k``
+     - The updater takes ``e_k(m)`` from the capture register at the
+       correlation memory's pins and ``r(m)`` from its copy, at the end of
+       the cycle
+   * - ``T0 + 8m + 4 + 2k``
+     - Port-B read of ``w_k(m)``
+   * - ``T0 + 8m + 6 + 2k``
+     - The updater takes ``w_k(m)`` from the capture register at port B's
+       pins, at the end of the cycle
+   * - ``T0 + 8m + 10 + 2k``
+     - Port-B write of the new ``w_k(m)``, unless the lane is held
+   * - ``T0 + 8m + 11 + 2k``
+     - The same write, if it waited for a port-A read of the same address
+
+Port B of lane ``k``'s weight memory is therefore read once every eight
+cycles, in cycle ``R = T0 + 8m + 4 + 2k``, and written six cycles after each
+read. The write, and a write that waited a cycle, land in the two cycles
+before the lane's next read at ``R + 8`` and never meet it. The cycles
+``R + 1`` to ``R + 5``, and ``R + 7`` when the write did not wait, are free for
+the register window (``R + 6`` as well in a held lane). So is every cycle
+before the lane's first read at ``T0 + 4 + 2k`` and after its last write at
+``T0 + 2050 + 2k``, or one cycle later if that write waited. The last write of
+a sweep is that of lane ``LANES - 1`` for subband 255, in cycle
+``T0 + 2050 + 2*(LANES - 1)`` or one cycle later, which is ``T0 + 2056`` or
+``T0 + 2057`` at ``LANES = 4``. The sweep uses port B only, so the correctors
+keep their 16 samples per cycle and their latency of 8 while it runs.
+
+A window write of ``w_k(m)`` that reaches port B in ``R + 1`` to ``R + 5``
+falls between the sweep's read and its write of that weight. The sweep then
+writes the update of the old weight over it, and the window's value is lost.
+For lane 1 and subband 2 that is a window write in ``T0 + 23`` to
+``T0 + 27``. A window write before ``R`` is updated by the sweep like any
+stored weight, and one after the sweep's write stands. A window read in
+``R + 1`` reloads the port-B capture register at the end of ``R + 2``, the same
+edge at which the updater takes ``w_k(m)`` from it, so the updater still gets
+the word of its own read.
+
+A posted estimate read reloads the same capture registers at the end of the
+cycle after its memory read, and the updater takes the estimates of the read
+in cycle ``T0 + 8m`` until the end of cycle ``T0 + 8m + 8``. Posted estimate
+reads are therefore held off in the six cycles after each sweep read. From
+``T0`` the correlation memories are free for them only in the cycles
+``T0 + 8m + 7``, and from ``T0 + 2047`` on they stay free until the next
+broadcast of integrals. The sweep reads the reference memory in one cycle of
+eight, and posted reference reads take any of the other seven.
+
+``SWEEP_BUSY`` rises in cycle ``T0 - 31``, the cycle after the last word of
+chip 31. The sweep ends in cycle ``T0 + 2104``, 64 cycles after the last
+reference word and, at ``LANES = 4``, 47 cycles after the last write in any
+partition. From that cycle on ``bcast_mode`` is back at integral,
+``SWEEP_BUSY`` reads 0 and the sweep is no longer owed.
+
+The sweep has to end within the update period that follows its measured
+period. Otherwise the sweep would still be owed when the next period starts,
+and that period would be another update period. Let ``U`` be the cycle in
+which the update period's first sample is in the input register. With
+``CHIP_DELAY`` and ``SUBBAND_DELAY`` of the measured period, chip 31's last
+beam sample is in the beam register in cycle ``U + 256*CD + SD + 7``, so:
+
+.. code-block:: text
+
+   end of sweep = U + 256*CD + SD + 7 + 521 + 32 + 2104
+                = U + 256*CD + SD + 2664
+               <= U + 6759                  (CD = 15, SD = 255)
+
+The update period lasts 32 chips of ``N`` frames of 256 cycles, which is
+``8192*N`` cycles and 16,384 cycles at the smallest ``N`` of 2. Even with the
+longest delays the sweep ends 9,625 cycles before the next period starts, at
+41% of the shortest update period, and every frame added to ``N`` adds 8,192
+cycles of margin.
 
 Cancellation
 ~~~~~~~~~~~~
@@ -382,16 +502,25 @@ a gap of any length, with injection on or off, costs only the periods that it
 touched.
 
 Once chip 31 has been integrated, the broadcast of the last chip and the sweep
-run to their end whatever the traffic does.
+run to their end whatever the traffic does. That takes 2,657 cycles from
+chip 31's last beam sample: 521 to the chip's last word, 32 to ``T0`` and
+2,104 to the end of the sweep. A period that starts before the sweep has ended
+is an update period, because the sweep is still owed, so a sweep never meets a
+broadcast of integrals.
 
 Idle
 ~~~~
 
-Idle means no valid samples and ``INJECT`` at 0. The lane datapaths, the
-despreaders, the updater and the integrator are each behind a clock gate, and
-an SRAM is enabled only in a cycle that accesses it. In idle only the clock
-trunk to the gates, the sequencer's counters and the register interface
-toggle.
+Idle means no valid samples, ``INJECT`` at 0 and no broadcast or sweep
+running. Traffic that stops after chip 31 of a measured period has been
+integrated leaves that chip's broadcast running for up to 521 cycles, followed
+by the sweep if one is owed, up to 2,657 cycles in all. ``SWEEP_BUSY`` reads 1
+from the chip's last word to the end of the sweep, so an idle window for a
+power measurement starts after it has fallen and the broadcast has ended. The
+lane datapaths, the despreaders, the updater and the integrator are each
+behind a clock gate, and an SRAM is enabled only in a cycle that accesses it.
+In idle only the clock trunk to the gates, the sequencer's counters and the
+register interface toggle.
 
 Memories
 --------
@@ -407,14 +536,14 @@ Memories
    * - Weights
      - RM_IHPSG13_2P_256x32_c2_bm_bist
      - ``LANES`` per partition
-     - A: corrector read, every valid cycle. B: init, updater read and write,
-       window access
+     - A: corrector read, every valid cycle. B: init, updater read and write
+       (each once in eight cycles in the sweep), window access
      - ``{wr, wi}``
    * - Correlation
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - ``ceil(LANES/2)`` per partition
-     - Read on even edges, write three edges later, sweep reads, posted window
-       reads
+     - Read in the broadcast cycle, write three cycles later, sweep reads
+       once in eight cycles, posted window reads
      - lane ``2j`` in [31:0], lane ``2j+1`` in [63:32]
    * - Chip integrals
      - RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -424,18 +553,42 @@ Memories
    * - Reference
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - 1, top
-     - Read on even edges, write three edges later, sweep reads, posted window
-       reads
+     - Read four cycles after the broadcast cycle, write three cycles later,
+       sweep reads once in eight cycles, posted window reads
      - ``{ri, rq}``
 
 At ``LANES = 4`` the design has 27 macros. The two-port macro has no collision
 handling, so a port-B write never meets a port-A read of the same address in
-one cycle; the write waits one cycle instead. The updater's latency from its
-port-B read to its write is 1 or 2 modulo 4, so that its writes, and a write
-delayed by a collision, never land on a read slot. The read clock-to-output is
-up to 5.45 ns at the slow corner, or 6.18 ns with the derates, so every DOUT
-bit is captured by a flop at its pin with no logic in between. The DLY pins are
-tied to 1, every byte mask to all ones and the BIST inputs inactive.
+one cycle. Such a write is held back, and the read returns the old word. An
+updater write then goes one cycle later from a retry register. A window write
+stays pending and takes the next cycle that the updater leaves free, so it
+never lands on an updater slot. The updater writes a weight six cycles after
+reading it and reads the lane's next weight eight cycles after, so its writes,
+and a write delayed by a collision, never land on a read slot.
+
+Port A reads one address in two cycles running only at address 0, after two
+starts of frame in a row or after a wrap from subband 255 to 0 that a start of
+frame follows. A write held back by the first of those reads goes ahead in the
+second cycle, and port A skips that read, because DOUT still holds the word of
+the first read. The sample of the second cycle takes that word, which is the
+old weight. For example, with starts of frame in ``T0 + 10`` and ``T0 + 11``,
+lane 0's sweep write of ``w_0(0)`` is held in ``T0 + 10`` and written in
+``T0 + 11``, and both samples use the old ``w_0(0)``. An updater write therefore
+waits for port A one cycle at most.
+
+The read clock-to-output is up to 5.45 ns at the slow corner, or 6.18 ns with
+the derates, so every DOUT bit is captured by a flop at its pin with no logic
+in between. The DLY pins are tied to 1, every byte mask to all ones and the
+BIST inputs inactive.
+
+Once the weights are initialized, the register window reaches a weight through
+port B in any cycle that the updater leaves free (see *Sweep schedule*).
+Estimates and the reference are read by posted reads, each in a cycle in which
+its memory has no despread or sweep access and, for the correlation memories,
+no hold-off of the sweep. The partitions' replies are registered at the top as
+one 32-bit word for weight accesses and one for posted estimate reads. Only
+one access of each kind is open at a time, so the top registers only the word
+whose acknowledge is high.
 
 SRAM contents are undefined at power-up. Each partition writes unity weights
 in 256 cycles from its own reset release, with port A idle, and then reports a
@@ -588,16 +741,19 @@ Budgets
    * - Item
      - Plan
    * - Cells
-     - 30,500 per partition and 11,000 at the top, about 133,000 in all,
+     - 24,700 per partition and 10,900 at the top, about 110,000 in all,
        counted at synthesis with the macros. The first estimate was 25,000
-       and 17,000 (117,000); the first synthesis at ``LANES = 4`` gave 32,905
-       and 11,395, and after the area work of the corrector, the updater and
-       the reference former 30,464 and 10,918
+       and 17,000 (117,000). The first synthesis at ``LANES = 4`` gave 32,905
+       and 11,395, the area work of the corrector, the updater and the
+       reference former brought that to 30,464 and 10,918, and the updater
+       at one update every two cycles, the narrowed reply registers and the
+       shorter reference former to 24,718 and 10,918
    * - Standard-cell area
-     - 0.406 mm2 per partition and about 0.28 mm2 at the top after scan
-       replacement, 1.90 mm2 in all. At 62% starting utilization with 2.53
-       mm2 of macros that needs a core of about 7.1 mm2, so the die misses
-       the 7 mm2 limit; about 1.70 mm2 of cells would fit
+     - 0.343 mm2 per partition and 0.258 mm2 at the top after scan
+       replacement, 1.63 mm2 in all. At 62% starting utilization with 2.53
+       mm2 of macros that gives a die of 2,818.56 x 2,460.78 um (6.936 mm2,
+       aspect ratio 1.15), inside the 7 mm2 limit. With the updater at one
+       update per cycle the cells took 1.90 mm2 and the die 7.383 mm2
    * - Macro area
      - 571,430 um2 per partition, 242,022 um2 at the top, 2.53 mm2 in all
    * - SRAM read

@@ -238,12 +238,12 @@ module calib_engine #(
   logic [7:0]            window_addr;
   logic [31:0]           window_wdata;
   logic [3:0]            window_ack_q;
-  logic [4*32-1:0]       window_rdata_q;
+  logic [31:0]           window_rdata_q;
   logic [3:0]            estimate_req;
   logic [1:0]            estimate_lane;
   logic [7:0]            estimate_addr;
   logic [3:0]            estimate_ack_q;
-  logic [4*32-1:0]       estimate_rdata_q;
+  logic [31:0]           estimate_rdata_q;
   logic                  ref_read_req;
   logic [7:0]            ref_read_addr;
   logic                  ref_read_ack;
@@ -528,9 +528,27 @@ module calib_engine #(
     .gated_clk   (reply_clk)
   );
 
+  // Only one access of each kind is open at a time, so only the word whose acknowledge is high is
+  // registered.
+  logic [31:0] window_word;
+  logic [31:0] estimate_word;
+
+  always_comb begin
+    window_word   = '0;
+    estimate_word = '0;
+    for (int p = 0; p < 4; p++) begin
+      window_word   |= {32{window_ack[p]}} & window_rdata[32*p +: 32];
+      estimate_word |= {32{estimate_ack[p]}} & estimate_rdata[32*p +: 32];
+    end
+  end
+
   always_ff @(posedge reply_clk) begin
-    window_rdata_q   <= window_rdata;
-    estimate_rdata_q <= estimate_rdata;
+    if (|window_ack) begin
+      window_rdata_q <= window_word;
+    end
+    if (|estimate_ack) begin
+      estimate_rdata_q <= estimate_word;
+    end
   end
 
   // Partitions

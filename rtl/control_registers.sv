@@ -44,12 +44,12 @@ module control_registers #(
   output logic [7:0]             mem_addr,
   output logic [31:0]            mem_wdata,
   input  logic [3:0]             mem_ack,
-  input  logic [4*32-1:0]        mem_rdata,
+  input  logic [31:0]            mem_rdata,
   output logic [3:0]             mem_est_req,
   output logic [1:0]             mem_est_lane,
   output logic [7:0]             mem_est_addr,
   input  logic [3:0]             mem_est_ack,
-  input  logic [4*32-1:0]        mem_est_rdata,
+  input  logic [31:0]            mem_est_rdata,
   output logic                   ref_read_req,
   output logic [7:0]             ref_read_addr,
   input  logic                   ref_read_ack,
@@ -350,7 +350,7 @@ module control_registers #(
         default: begin
           if (mem_ack[weight_partition]) begin
             reg_error <= 1'b0;
-            reg_rdata <= mem_write ? 32'd0 : mem_rdata[32*weight_partition +: 32];
+            reg_rdata <= mem_write ? 32'd0 : mem_rdata;
           end
         end
       endcase
@@ -474,7 +474,7 @@ module control_registers #(
       end else if (win_pending && win_target && ref_read_ack) begin
         win_data <= ref_read_data;
       end else if (win_pending && !win_target && mem_est_ack[win_partition]) begin
-        win_data <= mem_est_rdata[32*win_partition +: 32];
+        win_data <= mem_est_rdata;
       end
     end
   end

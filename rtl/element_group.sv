@@ -283,9 +283,9 @@ module element_group #(
   assign est_exists = 32'(mem_est_lane_q) < LANES;
 
   // Sweep hold-off for posted reads
-  // The updater takes a reference read's captured estimates over the next four edges, so a posted
-  // read must not reload the capture registers in the three edges after a sweep read.
-  logic [2:0] sweep_block_q;
+  // The updater takes a sweep read's captured estimates over the next eight edges, so a posted
+  // read must not reload the capture registers in the six edges after a sweep read.
+  logic [5:0] sweep_block_q;
   logic       sweep_block;
 
   assign sweep_block = |sweep_block_q;
@@ -294,7 +294,7 @@ module element_group #(
     if (!rst_local_n) begin
       sweep_block_q <= '0;
     end else begin
-      sweep_block_q <= {sweep_block_q[1:0], corr_read && bcast_mode};
+      sweep_block_q <= {sweep_block_q[4:0], corr_read && bcast_mode};
     end
   end
 
@@ -466,9 +466,11 @@ module element_group #(
   );
 
   // Port-B arbitration
-  // A port-B write to the address that port A reads in the same cycle waits one cycle, because the
-  // macro has no collision handling. If port A reads that address for the second cycle running, the
-  // write goes ahead and port A skips its read instead, since DOUT still holds the word it wants.
+  // A port-B write to the address that port A reads in the same cycle is held back, because the
+  // macro has no collision handling. An updater write then goes one cycle later from the retry
+  // register, and a window write stays pending for the next cycle that the updater leaves free.
+  // If port A reads that address for the second cycle running, the write goes ahead and port A
+  // skips its read instead, since DOUT still holds the word it wants.
   logic             win_pending_q;
   logic             win_exists_q;
   logic [LANES-1:0] win_target_q;

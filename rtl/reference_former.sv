@@ -143,7 +143,7 @@ module reference_former #(
   // Word pipeline
   // Stage 4 holds the word when it meets code_scale: at CHIP_FRAMES = 2 the last word of a chip
   // and the first of the next are two cycles apart, and code_scale changes between them.
-  localparam int DEPTH = 9;
+  localparam int DEPTH = 6;
 
   logic [DEPTH:1] stage_valid;
   logic [DEPTH:1] stage_first;
@@ -174,10 +174,10 @@ module reference_former #(
 
   // Multiply and round
   // The product is rounded as soon as it is formed (stage 5) and only its low 16 bits travel on
-  // to the write at stage 9, because the sum is taken modulo 2^16.
+  // to the write at stage 6, because the sum is taken modulo 2^16.
   logic signed [33:0] product    [2];
   logic        [17:0] rounded    [2];
-  logic        [31:0] term_stage [5:9];
+  logic        [31:0] term_stage [5:6];
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -188,14 +188,12 @@ module reference_former #(
 
   always_ff @(posedge datapath_clk) begin
     term_stage[5] <= {rounded[1][15:0], rounded[0][15:0]};
-    for (int i = 6; i <= 9; i++) begin
-      term_stage[i] <= term_stage[i-1];
-    end
+    term_stage[6] <= term_stage[5];
   end
 
   // Memory slots
-  // Stage 6 issues the read of a word (edge b+8 for a bus word in cycle b) and stage 9 its write
-  // (edge b+11); with words on every other cycle these land on opposite edges.
+  // Stage 3 issues the read of a word (edge b+5 for a bus word in cycle b) and stage 6 its write
+  // (edge b+8); with words on every other cycle these land on opposite edges.
   logic        ram_en;
   logic        ram_write;
   logic [7:0]  ram_addr;
@@ -207,12 +205,12 @@ module reference_former #(
   logic [15:0] sum_high;
   logic [15:0] sum_low;
 
-  assign despread_read  = stage_valid[6] && !stage_first[6];
-  assign despread_write = stage_valid[9];
+  assign despread_read  = stage_valid[3] && !stage_first[3];
+  assign despread_write = stage_valid[6];
   assign post_issue     = post_pending && !despread_read && !despread_write && !sweep_read;
 
-  assign sum_high = stage_first[9] ? term_stage[9][31:16] : ram_q[31:16] + term_stage[9][31:16];
-  assign sum_low  = stage_first[9] ? term_stage[9][15:0] : ram_q[15:0] + term_stage[9][15:0];
+  assign sum_high = stage_first[6] ? term_stage[6][31:16] : ram_q[31:16] + term_stage[6][31:16];
+  assign sum_low  = stage_first[6] ? term_stage[6][15:0] : ram_q[15:0] + term_stage[6][15:0];
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -223,9 +221,9 @@ module reference_former #(
       ram_en    <= despread_write || despread_read || sweep_read || post_issue;
       ram_write <= despread_write;
       if (despread_write) begin
-        ram_addr <= stage_subband[9];
-      end else if (despread_read) begin
         ram_addr <= stage_subband[6];
+      end else if (despread_read) begin
+        ram_addr <= stage_subband[3];
       end else if (sweep_read) begin
         ram_addr <= sweep_subband;
       end else if (post_issue) begin

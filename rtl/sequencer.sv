@@ -604,8 +604,8 @@ module sequencer #(
 
   // Sweep schedule
   // The mode turns to reference 16 cycles after chip 31's last word is on the bus, the first
-  // reference word follows 16 cycles later (T0), and the mode returns 64 cycles after the last
-  // reference word.
+  // reference word follows 16 cycles later (T0), a word follows every eight cycles for the
+  // updater's two-cycle slots, and the mode returns 64 cycles after the last reference word.
   typedef enum logic [1:0] {
     SWEEP_IDLE,
     SWEEP_LEAD,
@@ -667,7 +667,7 @@ module sequencer #(
               sweep_state <= SWEEP_TAIL;
               sweep_timer <= 8'd67;
             end else begin
-              sweep_timer <= 8'd3;
+              sweep_timer <= 8'd7;
             end
           end else begin
             sweep_timer <= sweep_timer - 8'd1;

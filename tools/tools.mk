@@ -6,7 +6,7 @@ export FLOW_THREADS
 
 GATESYN  ?= gatesyn
 LAYPNR   ?= laypnr -no_init -no_splash -threads $(FLOW_THREADS) -exit
-OPENROAD ?= env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 8 -exit
+OPENROAD ?= env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 POPPY    ?= poppy
 EQCHECK  ?= eqcheck
 

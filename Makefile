@@ -40,14 +40,14 @@ PARTITION_VIEWS := $(PARTITION)/element_group.lef $(foreach corner,slow typ fast
 
 # Stage environment: $(call stage_env,LEVEL)
 stage_env = env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=$(FLOW) NETLIST=$(BUILD)/$(1)/synth.v \
-	SDC_FILE=$($(1)_SDC) PARTITION_DIR=$(PARTITION)
+	SDC_FILE=$($(1)_SDC) PARTITION_DIR=$(PARTITION) EXTRACTOR='$(OPENROAD)'
 
 .PHONY: all synth floorplan pdn place cts route finish gds views picture check-floorplan derive-die \
 	synth-element_group floorplan-element_group pdn-element_group place-element_group views-element_group picture-element_group \
 	synth-calib_engine floorplan-calib_engine pdn-calib_engine place-calib_engine picture-calib_engine doc-picture clean \
 	cts-element_group route-element_group finish-element_group gds-element_group eco-element_group \
 	cts-calib_engine route-calib_engine finish-calib_engine gds-calib_engine eco-calib_engine \
-	signoff-element_group signoff-slack-element_group promote-eco-calib_engine
+	signoff-element_group signoff-slack-element_group
 
 all: gds picture
 
@@ -82,7 +82,7 @@ cts-calib_engine: $(TOP)/cts.odb
 route-calib_engine: $(TOP)/route.odb
 finish-calib_engine: $(TOP)/final.odb
 gds-calib_engine: $(TOP)/final.gds
-eco-calib_engine: $(TOP)/eco/final.gds
+eco-calib_engine: $(TOP)/final.odb
 picture-calib_engine: $(TOP)/calib_engine_placed.png $(TOP)/calib_engine_final.png
 doc-picture: doc/images/calib_engine_placed.png doc/images/calib_engine_final.png
 
@@ -138,13 +138,13 @@ $($(1)_ECO)/final.odb $($(1)_ECO)/final.def: $($(1)_ROUTED)/final.odb $(FLOW)/$(
 		$(FLOW)/common/incremental.tcl
 	$$(call stage_env,$(1)) $$(call layout,$(1),$(FLOW)/$(1)/eco.tcl,eco)
 endef
-# The partition's ECO is part of its flow: the routed layout goes to routed/,
-# and the ECO on it writes the final views that the top is built against and
-# that sign-off reads. The top's ECO is a separate stage, run on demand.
+# The ECO is part of each level's flow: the routed layout goes to routed/,
+# and the ECO on its extracted wires writes the final views that sign-off
+# reads and, for the partition, that the top is built against.
 element_group_ROUTED := $(PARTITION)/routed
 element_group_ECO    := $(PARTITION)
-calib_engine_ROUTED  := $(TOP)
-calib_engine_ECO     := $(TOP)/eco
+calib_engine_ROUTED  := $(TOP)/routed
+calib_engine_ECO     := $(TOP)
 $(foreach level,element_group calib_engine,$(eval $(call level_stages,$(level))))
 
 $(TOP)/floorplan.odb: $(PARTITION_VIEWS)
@@ -162,9 +162,6 @@ $(PARTITION)/final.gds: $(PARTITION)/final.def $(FLOW)/common/gds_merge.py
 $(TOP)/final.gds: $(TOP)/final.def $(PARTITION)/final.gds $(FLOW)/common/gds_merge.py
 	$(call stream,calib_engine,$(PARTITION)/element_group.lef,$(PARTITION)/final.gds,$(TOP))
 
-$(TOP)/eco/final.gds: $(TOP)/eco/final.odb $(PARTITION)/final.gds $(FLOW)/common/gds_merge.py
-	$(call stream,calib_engine,$(PARTITION)/element_group.lef,$(PARTITION)/final.gds,$(TOP)/eco)
-
 # Partition views, one corner a session
 views-element_group: $(PARTITION)/final.gds $(PARTITION)/final.odb
 
@@ -175,12 +172,6 @@ $(PARTITION)/element_group.lef: $(PARTITION)/final.odb $(FLOW)/element_group/vie
 $(PARTITION)/element_group_%.lib: $(PARTITION)/final.odb $(FLOW)/element_group/views.tcl
 	$(call stage_env,element_group) VIEW=timing CORNER=$* \
 		$(call layout,element_group,$(FLOW)/element_group/views.tcl,timing_$*)
-
-# An ECO result that sign-off accepts takes the place of the level's final views
-promote = for f in odb def v sdc spef gds; do cp $(BUILD)/$(1)/eco/final.$$f $(BUILD)/$(1)/final.$$f; done
-
-promote-eco-calib_engine: $(TOP)/eco/final.gds
-	$(call promote,calib_engine)
 
 # Partition sign-off: a whole run, or slack and electrical between layouts
 signoff-element_group: $(PARTITION)/final.def $(PARTITION)/final.gds

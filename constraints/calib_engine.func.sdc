@@ -74,6 +74,16 @@ set_input_delay {*}$sample_clock -min 0.0 $sample_scan_in
 set_output_delay {*}$sample_clock -max 2.0 $sample_scan_out
 set_output_delay {*}$sample_clock -min 0.0 $sample_scan_out
 
+# clk_sample: partition scan chains
+# In functional mode scan_en is 0, so no partition register takes what its
+# scan input carries, and nothing at the top takes what a partition's scan
+# output carries: the partition's RTL reads no scan_in, and its equivalence
+# proof with scan_en held at 0 shows that its netlist does not either. The
+# lockup latches on both sides of a partition pass data half a cycle late,
+# which only the shift mode's period allows, so these paths are timed there.
+set_false_path -to [get_pins */scan_in*]
+set_false_path -through [get_pins */scan_out*]
+
 # clk_fabric: AHB-Lite, south
 set bus_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hready ahb_hwdata[*]}]
 set bus_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]

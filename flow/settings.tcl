@@ -152,6 +152,14 @@ array set hold_margins {
   calib_engine  0.10
 }
 set hold_margin $hold_margins($level)
+# The ECO times extracted wires as sign-off does, so at the top it repairs
+# only what misses. A margin there touched about 3,000 nets, which took a full
+# route and then left slews and setup worse than before (run 021).
+array set eco_hold_margins {
+  element_group 0.15
+  calib_engine  0.02
+}
+set eco_hold_margin $eco_hold_margins($level)
 
 # Memory clocks
 set sram_clock_advance 0.35

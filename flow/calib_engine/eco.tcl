@@ -1,4 +1,4 @@
-# Top timing ECO, written to its own folder
+# Top timing ECO on the routed database, which gives its final views
 
 source $::env(FLOW_DIR)/settings.tcl
 source $flow_dir/common/design.tcl
@@ -8,8 +8,11 @@ source $flow_dir/common/sram_clock.tcl
 source $flow_dir/common/scan_check.tcl
 source $flow_dir/common/incremental.tcl
 
-set eco_source_dir $build_dir
-set eco_dir $build_dir/eco
+set eco_source_dir $build_dir/routed
+set eco_dir $build_dir
 set ::clock_tree_built 1
-load_stage final {slow fast}
+read_libraries {slow fast}
+read_db $eco_source_dir/final.odb
+read_constraints {slow fast}
+read_rc_rules
 source $flow_dir/common/eco.tcl

@@ -48,12 +48,68 @@ proc read_constraints {corners} {
   read_sdc $::env(SDC_FILE)
 }
 
+# Wire and via resistance
+# The platform's RC set-up, which the estimates use, gives every via 2 ohms a
+# cut and writes that figure into the database, where extraction reads it as
+# ohms and so sees 0.002. Estimates that took the technology LEF's 20 ohms a
+# cut overbuffered the top at global route (1,242 slew misses after routing),
+# so they keep the platform's figures.
+proc read_rc_rules {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+}
+
+proc lef_cut_resistances {} {
+  global tech_lef
+  set channel [open $tech_lef]
+  set cuts {}
+  set layer ""
+  set cut 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^END\s} $line]} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s+TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      dict set cuts $layer $ohms
+    }
+  }
+  close $channel
+  return $cuts
+}
+
+# Extraction
+# The layout is extracted from its DEF by OpenROAD's extractor with the
+# technology LEF's via resistance, as sign-off does. The router's own
+# extraction gave the same resistance but about 10% less load on long nets,
+# and timing 0.22 ns better than sign-off's on the top's worst path.
+proc extract_wires {def spef} {
+  global tech_lef cell_lef sram_masters level partition_master partition_dir extraction_rules
+  set lefs [list $tech_lef $cell_lef]
+  foreach master $sram_masters {
+    lappend lefs [kit_view lef $master]
+  }
+  if {$level ne $partition_master} {
+    lappend lefs $partition_dir/$partition_master.lef
+  }
+  set ::env(EXTRACT_LEFS) $lefs
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(EXTRACT_CUTS) [lef_cut_resistances]
+  set ::env(EXTRACT_RULES) $extraction_rules
+  exec {*}$::env(EXTRACTOR) $::env(FLOW_DIR)/common/extract.tcl >@ stdout 2>@ stderr
+  read_spef $spef
+}
+
 proc load_stage {stage corners} {
-  global build_dir platform_dir
+  global build_dir
   read_libraries $corners
   read_db $build_dir/$stage.odb
   read_constraints $corners
-  source $platform_dir/setRC.tcl
+  read_rc_rules
 }
 
 # Electrical repair of every net

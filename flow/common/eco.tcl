@@ -18,35 +18,46 @@ set block [ord::get_db_block]
 # their wires and are taken anew by an incremental global route. Where that
 # touches many nets (over eco_full_route_nets), every signal net is routed
 # again instead, because an incremental detailed route of 2,889 nets at the
-# top left cut shorts against the old wires.
-set snapshot [layout_snapshot]
-remove_fillers
-global_route -start_incremental
-repair_all_nets {slow fast}
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
-repair_all_nets {slow fast}
-detailed_placement
-set touched [unwire_changes $snapshot]
-global_route -end_incremental
-if {$touched > $eco_full_route_nets} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# top left cut shorts against the old wires. A full route moves wires that
+# the repairs had judged, so a second round repairs what it left, on the
+# wires extracted again.
+proc eco_round {round} {
+  global block build_dir eco_hold_margin eco_full_route_nets antenna_cell antenna_margin route_time_limit fill_cells
+  set snapshot [layout_snapshot]
+  remove_fillers
+  global_route -start_incremental
+  repair_all_nets {slow fast}
+  repair_timing -setup -skip_pin_swap
+  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_all_nets {slow fast}
+  detailed_placement
+  set touched [unwire_changes $snapshot]
+  global_route -end_incremental
+  if {$touched > $eco_full_route_nets} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
+    global_route
   }
-  global_route
+  puts "eco: round $round, $touched nets changed"
+
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  detailed_route -output_drc $build_dir/reports/eco_drc_$round.rpt -droute_time_limit $route_time_limit -verbose 1
+
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  return $touched
 }
-puts "eco: $touched nets changed"
 
-# Antennas and detailed route
-repair_antennas $antenna_cell -ratio_margin $antenna_margin
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
-
-# Fill
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+if {[eco_round 1] > $eco_full_route_nets} {
+  write_def $build_dir/eco_round1.def
+  extract_wires $build_dir/eco_round1.def $build_dir/eco_round1.spef
+  report_stage eco_round1
+  eco_round 2
+}
 
 # ECO database
 set build_dir $eco_dir

@@ -23,9 +23,7 @@ foreach net {VDD VSS} {
 }
 
 # Extracted timing
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+extract_wires $build_dir/final.def $build_dir/final.spef
 report_stage final
 report_clocks final
 set sram_outside [report_sram_clocks $build_dir/reports/final_sram_clock.rpt]

@@ -49,31 +49,3 @@ proc unwire_changes {snapshot} {
   }
   return [dict size $touched]
 }
-
-# Hold repair on extracted wires. It runs only where hold fails. An
-# incremental route of the changed nets left cut shorts against the old
-# wires at the top (2,407 markers over 2,889 nets), so every signal net is
-# routed anew from a full global route instead.
-proc repair_hold_routed {spef} {
-  global extraction_rules hold_margin slew_margin cap_margin antenna_cell antenna_margin
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $spef
-  read_spef $spef
-  set worst [lindex [captured {report_worst_slack -min -digits 3}] end]
-  if {$worst >= 0} {
-    puts "hold repair on extracted wires: not needed, worst hold slack $worst"
-    return
-  }
-  repair_timing -hold -hold_margin $hold_margin
-  repair_all_nets {slow fast}
-  detailed_placement
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route
-  repair_antennas $antenna_cell -ratio_margin $antenna_margin
-  detailed_route -verbose 0
-  puts "hold repair on extracted wires: worst hold slack $worst, routed again in full"
-}

@@ -64,19 +64,19 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Kept buffers
 # The timing repairs remove buffers that stand in a path's way, port buffers
 # too, which left 28 top inputs wired straight into logic. Sign-off wants a
-# buffer at every port, so the ones that buffer_ports placed are kept.
+# buffer at every port, so the one buffer on each port's net is kept. That is
+# the buffer that buffer_ports placed, or the one that synthesis had put
+# there already, which buffer_ports takes as the port's own.
 set port_buffers 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL"} {
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
     continue
   }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[regexp {^(input|output)[0-9]+$} [$inst getName]] && [[$inst getMaster] getName] eq $port_buffer_cell} {
-      $inst setDoNotTouch 1
-      incr port_buffers
-    }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr port_buffers
   }
 }
 puts "place: $port_buffers port buffers kept"

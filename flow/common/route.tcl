@@ -46,11 +46,6 @@ settle_routed_sram_clocks $sram_clock_routed_rounds($level) $build_dir/route_set
 report_sram_clocks $build_dir/reports/route_sram_clock.rpt
 puts [exec cat $build_dir/reports/route_sram_clock.rpt]
 
-# Hold on extracted wires
-# The memory clock chains move after the hold repair of the tree stage, and
-# the SRAMs' DIN hold times grow on the sharper edges of routed wires.
-repair_hold_routed $build_dir/route_hold.spef
-
 # Fill
 filler_placement $fill_cells
 global_connect

@@ -14,5 +14,5 @@ set ::clock_tree_built 1
 read_libraries {slow fast}
 read_db $eco_source_dir/final.odb
 read_constraints {slow fast}
-source $platform_dir/setRC.tcl
+read_rc_rules
 source $flow_dir/common/eco.tcl

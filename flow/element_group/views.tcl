@@ -19,6 +19,6 @@ if {$::env(VIEW) eq "abstract"} {
 set ::NO_DRIVING_CELL 1
 set ::clock_tree_built 1
 read_constraints $corner
-source $platform_dir/setRC.tcl
+read_rc_rules
 read_spef $build_dir/final.spef
 write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib

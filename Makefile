@@ -24,7 +24,7 @@ SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
 RTL_DIR ?= rtl
 PARTITION_MODULES := calib_pkg sync_2ff reset_sync clock_gate sram_2p_256x32 sram_1p_256x64 sram_1p_256x32 \
 	code_generator lane_corrector lane_despreader lms_updater element_group
-TOP_MODULES := $(PARTITION_MODULES) beam_integrator reference_former sequencer control_registers \
+TOP_MODULES := $(PARTITION_MODULES) lockup_latch beam_integrator reference_former sequencer control_registers \
 	register_bridge ahb_slave calib_engine
 element_group_FILES ?= $(foreach m,$(PARTITION_MODULES),$(RTL_DIR)/$(m).sv)
 calib_engine_FILES  ?= $(foreach m,$(TOP_MODULES),$(RTL_DIR)/$(m).sv)
@@ -59,7 +59,7 @@ cts: cts-element_group cts-calib_engine
 route: route-element_group route-calib_engine
 finish: finish-element_group finish-calib_engine
 gds: gds-element_group gds-calib_engine
-views: views-element_group
+views: views-element_group views-calib_engine
 picture: picture-element_group picture-calib_engine
 
 synth-element_group: $(PARTITION)/synth.v
@@ -131,10 +131,10 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb $(FLOW)/$(1)/cts.tcl $(FLOW)/comm
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/cts.odb $(FLOW)/$(1)/route.tcl $(FLOW)/common/route.tcl
 	$$(call stage_env,$(1)) $$(call layout,$(1),$(FLOW)/$(1)/route.tcl,route)
 
-$($(1)_ROUTED)/final.odb $($(1)_ROUTED)/final.def: $(BUILD)/$(1)/route.odb $(FLOW)/$(1)/finish.tcl $(FLOW)/common/finish.tcl
+$($(1)_ROUTED)/final.odb $($(1)_ROUTED)/final.def &: $(BUILD)/$(1)/route.odb $(FLOW)/$(1)/finish.tcl $(FLOW)/common/finish.tcl
 	$$(call stage_env,$(1)) $$(call layout,$(1),$(FLOW)/$(1)/finish.tcl,finish)
 
-$($(1)_ECO)/final.odb $($(1)_ECO)/final.def: $($(1)_ROUTED)/final.odb $(FLOW)/$(1)/eco.tcl $(FLOW)/common/eco.tcl \
+$($(1)_ECO)/final.odb $($(1)_ECO)/final.def &: $($(1)_ROUTED)/final.odb $(FLOW)/$(1)/eco.tcl $(FLOW)/common/eco.tcl \
 		$(FLOW)/common/incremental.tcl
 	$$(call stage_env,$(1)) $$(call layout,$(1),$(FLOW)/$(1)/eco.tcl,eco)
 endef
@@ -162,16 +162,29 @@ $(PARTITION)/final.gds: $(PARTITION)/final.def $(FLOW)/common/gds_merge.py
 $(TOP)/final.gds: $(TOP)/final.def $(PARTITION)/final.gds $(FLOW)/common/gds_merge.py
 	$(call stream,calib_engine,$(PARTITION)/element_group.lef,$(PARTITION)/final.gds,$(TOP))
 
-# Partition views, one corner a session
-views-element_group: $(PARTITION)/final.gds $(PARTITION)/final.odb
+# Views of each level, one corner a session
+# The partition's are read by the top's flow; both go to the hand-off folder.
+define level_views
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/final.odb $(FLOW)/common/views.tcl
+	$$(call stage_env,$(1)) VIEW=abstract CORNER=slow \
+		$$(call layout,$(1),$(FLOW)/common/views.tcl,abstract)
 
-$(PARTITION)/element_group.lef: $(PARTITION)/final.odb $(FLOW)/element_group/views.tcl
-	$(call stage_env,element_group) VIEW=abstract CORNER=slow \
-		$(call layout,element_group,$(FLOW)/element_group/views.tcl,abstract)
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(FLOW)/common/views.tcl
+	$$(call stage_env,$(1)) VIEW=timing CORNER=$$* \
+		$$(call layout,$(1),$(FLOW)/common/views.tcl,timing_$$*)
 
-$(PARTITION)/element_group_%.lib: $(PARTITION)/final.odb $(FLOW)/element_group/views.tcl
-	$(call stage_env,element_group) VIEW=timing CORNER=$* \
-		$(call layout,element_group,$(FLOW)/element_group/views.tcl,timing_$*)
+# Hand-off: GDS, abstract, Liberty at three corners, netlist, SPEF, the SDC of
+# each mode and the long-life set-up that both modes read
+HANDOFF_$(1) := $(BUILD)/views/$(1)
+views-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef $(foreach corner,slow typ fast,$(BUILD)/$(1)/$(1)_$(corner).lib)
+	mkdir -p $$(HANDOFF_$(1))
+	cp $(BUILD)/$(1)/final.gds $$(HANDOFF_$(1))/$(1).gds
+	cp $(BUILD)/$(1)/final.v $$(HANDOFF_$(1))/$(1).v
+	cp $(BUILD)/$(1)/final.spef $$(HANDOFF_$(1))/$(1).spef
+	cp $(BUILD)/$(1)/$(1).lef $(foreach corner,slow typ fast,$(BUILD)/$(1)/$(1)_$(corner).lib) $$(HANDOFF_$(1))/
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/longlife.sdc constraints/clock_trunk_ndr.tcl $$(HANDOFF_$(1))/
+endef
+$(foreach level,element_group calib_engine,$(eval $(call level_views,$(level))))
 
 # Partition sign-off: a whole run, or slack and electrical between layouts
 signoff-element_group: $(PARTITION)/final.def $(PARTITION)/final.gds

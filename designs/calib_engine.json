@@ -13,6 +13,7 @@
     "rtl/lane_despreader.sv",
     "rtl/lms_updater.sv",
     "rtl/element_group.sv",
+    "rtl/lockup_latch.sv",
     "rtl/beam_integrator.sv",
     "rtl/reference_former.sv",
     "rtl/sequencer.sv",

@@ -77,7 +77,6 @@ array set scan_twin {
 }
 set sync_first_stage_pattern *.meta*
 set lockup_master     sg13g2_dllrq_1
-set tie_high_master   sg13g2_tiehi
 set scan_port_buffer  sg13g2_buf_2
 set scan_tree_buffer  sg13g2_buf_4
 set scan_column_width 20.0

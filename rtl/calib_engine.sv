@@ -50,9 +50,6 @@ module calib_engine #(
   assign clk         = clk_sample;
   assign test_enable = scan_en | test_mode;
 
-  // Chains are stitched in the layout flow.
-  assign scan_out = 10'd0;
-
   // Sample reset
   logic       rst_n;
   logic [3:0] group_rst_q;
@@ -551,15 +548,40 @@ module calib_engine #(
     end
   end
 
+  // Partition scan chains
+  // Chain c runs through chain c % 2 of partition c / 2, with a lockup latch on each side
+  // of the partition, because the skew across the hierarchy exceeds what a direct shift
+  // path holds. The exit latches' outputs stay open here. The layout flow stitches the
+  // top's own flops from each exit latch to scan_out[c], and chains 8 and 9 through the
+  // fabric-domain flops.
+  logic [7:0] group_scan_in;
+  logic [7:0] group_scan_out;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [7:0] scan_exit;
+  // verilator lint_on UNUSEDSIGNAL
+
+  for (genvar chain = 0; chain < 8; chain++) begin : g_scan
+    lockup_latch u_entry_latch (
+      .clk      (clk),
+      .data_in  (scan_in[chain]),
+      .data_out (group_scan_in[chain])
+    );
+
+    lockup_latch u_exit_latch (
+      .clk      (clk),
+      .data_in  (group_scan_out[chain]),
+      .data_out (scan_exit[chain])
+    );
+  end
+
+  assign scan_out = 10'd0;
+
   // Partitions
   logic [OUT_BITS-1:0] lane_out_data [4];
   logic [3:0]          lane_out_valid;
   logic [3:0]          lane_out_sof;
   logic [3:0]          mem_init_done;
   logic [ELEMENTS-1:0] code_inj;
-  // verilator lint_off UNUSEDSIGNAL
-  logic [1:0]          group_scan_out [4];
-  // verilator lint_on UNUSEDSIGNAL
 
   for (genvar p = 0; p < 4; p++) begin : g_group
     element_group u_group (
@@ -567,8 +589,8 @@ module calib_engine #(
       .rst_n             (group_rst_n[p]),
       .scan_en           (scan_en),
       .test_mode         (test_mode),
-      .scan_in           (scan_in[2*p +: 2]),
-      .scan_out          (group_scan_out[p]),
+      .scan_in           (group_scan_in[2*p +: 2]),
+      .scan_out          (group_scan_out[2*p +: 2]),
       .lane_in_data      (g_west[p].elem_data_q),
       .lane_in_valid     (elem_valid_q[p]),
       .lane_in_sof       (elem_sof_q[p]),

@@ -112,7 +112,7 @@ reason = "held inactive by case analysis while the chains shift"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, lockup latches and chains are inserted by the layout flow after synthesis"
+reason = "scan flops and chains are added by the layout flow after synthesis, which stitches the top's flops from each partition's exit lockup latch (in the RTL) to scan_out"
 
 [power]
 workload = "test=workload,seed=1"
@@ -121,7 +121,7 @@ to_ns = "busy_end_ns"
 
 [[allow]]
 what = "latch"
-names = ["scan_entry_latch_*", "scan_exit_latch_*"]
+names = ["g_scan*.u_entry_latch.u_cell", "g_scan*.u_exit_latch.u_cell"]
 reason = "lockup latches where a scan chain enters or leaves a partition, because the skew across the hierarchy exceeds a direct shift path's hold"
 
 [[allow]]

@@ -37,30 +37,14 @@ set path [concat [serpentine_bands $east $scan_column_width 0] \
 set shares [cut_segments [pair_synchronizers $path] 8]
 
 # Partition chains
-# A lockup latch, open while the clock is low, stands at each partition scan
-# pin, because the skew across the hierarchy is more than a direct shift path
-# between the two trees can hold.
-set clock_net [$block findNet clk_sample]
+# The RTL holds a lockup latch on each side of every partition chain
+# (g_scan[c].u_entry_latch and u_exit_latch) and leaves the exit latch's
+# output open. Both latches go beside their partition pins, and the share of
+# the top's flops is stitched from the exit latch to scan_out[c].
 set report [open $build_dir/reports/scan_chains.rpt w]
 for {set chain 0} {$chain < 8} {incr chain} {
-  set partition [lindex $partitions [expr {$chain / 2}]]
-  set pin [expr {$chain % 2}]
-
-  set entry [$partition findITerm "scan_in\[$pin\]"]
-  set entry_net [$entry getNet]
-  $entry disconnect
-  lassign [iterm_center $entry] x y
-  set latched [lockup_latch scan_entry_latch_$chain $entry_net $clock_net [expr {$x + 4}] $y]
-  $entry connect $latched
-
-  set exit [$partition findITerm "scan_out\[$pin\]"]
-  set exit_net [$exit getNet]
-  if {$exit_net eq "NULL"} {
-    set exit_net [new_net [$partition getName]_scan_out_$pin]
-    $exit connect $exit_net
-  }
-  lassign [iterm_center $exit] x y
-  set latched [lockup_latch scan_exit_latch_$chain $exit_net $clock_net [expr {$x + 4}] $y]
+  place_at_partition [rtl_lockup_latch "g_scan\\\[$chain\\\].u_entry_latch.u_cell"] Q
+  set latched [place_at_partition [rtl_lockup_latch "g_scan\\\[$chain\\\].u_exit_latch.u_cell"] D]
 
   set share [lindex $shares [expr {7 - $chain}]]
   set last [chain_flops $latched $share]

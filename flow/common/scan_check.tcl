@@ -2,7 +2,8 @@
 # Each chain is followed from its scan_in port through the scan data pins,
 # lockup latches and partition chains to its scan_out port, through any
 # buffers and inverter pairs that the repairs put in. A net on the way must
-# reach exactly one next element of the chain.
+# reach exactly one next element of the chain, and a partition chain must have
+# a lockup latch right before and right after it.
 
 # Chain elements that a net reaches, directly or through buffer and
 # inverter trees, each with the parity of the inverters on the way
@@ -67,6 +68,7 @@ proc check_scan_chains {report_file} {
     set partitions 0
     set last ""
     set end ""
+    set previous port
     set visited {}
     while {$end eq ""} {
       set next [chain_successors $net]
@@ -81,6 +83,17 @@ proc check_scan_chains {report_file} {
         incr faults
         break
       }
+      if {$previous eq "partition" && $kind ne "latch"} {
+        puts $channel "FAIL $port: no lockup latch after the partition chain"
+        incr faults
+        break
+      }
+      if {$kind eq "partition" && $previous ne "latch"} {
+        puts $channel "FAIL $port: no lockup latch before [$element getName]/[string map {scan_out scan_in} $pin]"
+        incr faults
+        break
+      }
+      set previous $kind
       if {$kind eq "port"} {
         set end $element
         break

@@ -323,19 +323,106 @@ proc chain_flops {source_net flops} {
   return $net
 }
 
-# Lockup latch, open while the clock is low, its reset tied off
-proc lockup_latch {name data_net clock_net x y} {
-  global lockup_master tie_high_master
-  set latch [new_cell $lockup_master $name $x $y]
-  set tie [new_cell $tie_high_master ${name}_tie $x $y]
-  set tie_net [new_net ${name}_reset_b]
-  [$tie findITerm L_HI] connect $tie_net
-  [$latch findITerm RESET_B] connect $tie_net
-  [$latch findITerm D] connect $data_net
-  [$latch findITerm GATE_N] connect $clock_net
-  set out [new_net ${name}_q]
-  [$latch findITerm Q] connect $out
-  return $out
+# Lockup latch that the RTL instantiates, found by its flattened name
+proc rtl_lockup_latch {name} {
+  global lockup_master
+  set latch [[ord::get_db_block] findInst $name]
+  if {$latch eq "NULL"} {
+    error "scan: no lockup latch $name in the netlist"
+  }
+  if {[[$latch getMaster] getName] ne $lockup_master} {
+    error "scan: $name is a [[$latch getMaster] getName], not a $lockup_master"
+  }
+  return $latch
+}
+
+# Lockup latch beside its partition pin
+# Global placement puts an RTL latch anywhere between the scan port and the
+# partition, and its repairs buffer the long wire on either side of it. The
+# latch is moved to the partition end of that wire and placed beside the
+# pin, as the latches were that the stitching made before they were in the
+# RTL. An entry latch (pin Q towards the partition) is then driven by the
+# buffers and drives the pin alone. An exit latch (pin D) is driven by the
+# pin alone and drives the buffers. Returns the net on the far side of the
+# latch and its buffers, for an exit latch the start of the top's share.
+proc place_at_partition {latch pin_name} {
+  global partition_master
+  set pin [$latch findITerm $pin_name]
+  set other_pin [$latch findITerm [expr {$pin_name eq "Q" ? "D" : "Q"}]]
+  set near [$pin getNet]
+  set net $near
+  set between {}
+  set inverted 0
+  while {1} {
+    set others {}
+    set target ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$inst eq $latch || $inst in $between} {
+        continue
+      }
+      if {[[$inst getMaster] getName] eq $partition_master} {
+        set target $iterm
+      }
+      lappend others $iterm
+    }
+    if {$target ne "" && [llength $others] == 1} {
+      break
+    }
+    set cell [lindex [get_lib_cells -quiet */[[[[lindex $others 0] getInst] getMaster] getName]] 0]
+    if {[llength $others] != 1 || $cell eq "" ||
+        !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+      error "scan: [$latch getName]/$pin_name reaches no partition pin through buffers alone"
+    }
+    set inst [[lindex $others 0] getInst]
+    lappend between $inst
+    set inverted [expr {$inverted ^ [get_property $cell is_inverter]}]
+    set output [$inst findITerm [expr {[get_property $cell is_inverter] ? "Y" : "X"}]]
+    set net [[expr {$pin_name eq "Q" ? $output : [$inst findITerm A]}] getNet]
+  }
+  if {$inverted} {
+    error "scan: [$latch getName]/$pin_name reaches its partition pin inverted"
+  }
+
+  set far [$other_pin getNet]
+  if {[llength $between]} {
+    $pin disconnect
+    if {$far ne "NULL"} {
+      $other_pin disconnect
+    }
+    if {$pin_name eq "Q"} {
+      # The first buffer takes the port's net in place of the latch.
+      set first [[lindex $between 0] findITerm A]
+      $first disconnect
+      $first connect $far
+      odb::dbNet_destroy $near
+    } else {
+      # The last buffer, which fed the latch, starts the top's share.
+      if {$far ne "NULL" && ![llength [$far getITerms]] && ![llength [$far getBTerms]]} {
+        odb::dbNet_destroy $far
+      }
+      set far $near
+    }
+    $target disconnect
+    set own [new_net [string map {\\ "" [ _ ] "" . _} [$latch getName]]_partition]
+    $target connect $own
+    $pin connect $own
+    $other_pin connect $net
+  }
+  if {$far eq "NULL"} {
+    set far [new_net [string map {\\ "" [ _ ] "" . _} [$latch getName]]_q]
+    $other_pin connect $far
+  }
+  lassign [iterm_center $target] x y
+  place_new_cell $latch [expr {$x + 4}] $y
+
+  # The tie cell of the latch's reset goes along if it serves nothing else.
+  set reset [[$latch findITerm RESET_B] getNet]
+  set tie [driver_iterm $reset]
+  if {$tie ne "" && [llength [$reset getITerms]] == 2} {
+    place_new_cell [$tie getInst] [expr {$x + 4}] $y
+  }
+  return $far
 }
 
 # Removes a driver whose output has nothing left to drive, and any tie cell

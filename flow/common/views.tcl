@@ -1,4 +1,4 @@
-# Partition views for the top: abstract LEF, and one timing model a session
+# Views of a level for the level above: abstract LEF, and one timing model a session
 
 source $::env(FLOW_DIR)/settings.tcl
 source $flow_dir/common/design.tcl

@@ -45,17 +45,16 @@ ${GATESYN:-gatesyn} ref --top "$top" "${lib_options[@]}" "${box_options[@]}" --r
   || { tail -20 "$work/logs/reference.log"; exit 4; }
 
 # Netlist without the test-only connections
-# The scan outputs go, as they do from the reference. A partition's scan_in
-# takes the top port that the RTL gives it instead of the chain, because the
-# partition's own proof holds for any scan_in while scan_en is 0. The lockup
-# latches at the partition edges become buffers, since they have no partner
-# in the RTL and only the shift path reads them.
-copy_options=(--top "$top" --remove-output scan_out)
-for box in "${boxes[@]}"; do
-  copy_options+=(--reference "$work/inputs/reference.v" --box "$box" --box-pin scan_in
-    --bypass-latches 'scan_(?:entry|exit)_latch_[0-9]+')
-done
-python3 tools/equivalence_netlist.py "$netlist" "$work/inputs/netlist.v" "${copy_options[@]}" || exit 5
+# The scan outputs go, as they do from the reference. The lockup latches at
+# the partition edges are in the RTL and pair by name. The clock tree drives
+# an SRAM clock pin behind a clock gate through a copy of that gate, taken
+# from an earlier tap of the ungated tree. A copy whose enable, test enable
+# and clock come from the same sources as exactly one gate of the RTL gives
+# the same clock as that gate. It becomes a buffer from that gate's output,
+# so that every clock gate of the netlist has its partner.
+python3 tools/equivalence_netlist.py "$netlist" "$work/inputs/netlist.v" --top "$top" --remove-output scan_out \
+  --gate-copies '.*_sram_clock_[0-9]+' > "$work/logs/netlist.log" || exit 5
+cat "$work/logs/netlist.log"
 
 # Job
 quoted() {
@@ -79,11 +78,6 @@ cd "$work"
   echo "coarse_cells: true"
   echo "clock: $(quoted "${clocks[@]}")"
   echo "constants: {scan_en: 0}"
-  # The clock tree may drive an SRAM clock pin through its own copy of the
-  # RTL's clock gate, taken from an earlier tap.
-  if grep -Eq 'sg13g2_slgcp_1 \S*_sram_clock_[0-9]' inputs/netlist.v; then
-    echo "cloned_gates: allow"
-  fi
   # Crossings between the two clocks are left to the sign-off CDC check.
   if [ ${#clocks[@]} -gt 1 ]; then
     echo "control_rule: off"

@@ -25,49 +25,90 @@ def remove_output(text, module, port):
     return text
 
 
-def instances(text, cell):
-    pattern = re.compile(r"^\s*" + re.escape(cell) + r"\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
-    return {match.group(1): match for match in pattern.finditer(text)}
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\s*\(((?:\{[^}]*\})|[^()]*)\)")
+
+# Cells that pass their input A on unchanged or inverted
+BUFFER = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+$")
+INVERTER = re.compile(r"sg13g2_inv_\d+$")
 
 
-def pin_pattern(pin):
-    return re.compile(r"\.\s*" + re.escape(pin) + r"\s*\(((?:\{[^}]*\})|[^()]*)\)")
+def cells(text):
+    found = {}
+    for match in INSTANCE.finditer(text):
+        pins = {name: net.strip() for name, net in PIN.findall(match.group(3))}
+        found[match.group(2)] = (match.group(1), pins, match)
+    return found
 
 
-def copy_box_pins(text, reference, cell, pins):
-    wanted = instances(reference, cell)
-    found = instances(text, cell)
-    if not found or set(found) != set(wanted):
-        sys.exit(f"instances of {cell} differ: {sorted(found)} against {sorted(wanted)}")
-
-    # Replace from the end so that earlier offsets stay valid
-    for name, match in sorted(found.items(), key=lambda item: -item[1].start()):
-        body = match.group(2)
-        for pin in pins:
-            given = pin_pattern(pin).search(wanted[name].group(2))
-            if not given:
-                sys.exit(f"{name}.{pin} not connected in the reference")
-            body, count = pin_pattern(pin).subn(lambda m: f".{pin}({given.group(1).strip()})", body)
-            if count != 1:
-                sys.exit(f"{name}.{pin} not connected in the netlist")
-        text = text[:match.start(2)] + body + text[match.end(2):]
-    return text
+def source(net, drivers):
+    """First driver of a net that is no buffer or inverter, and the parity of the inverters on the way"""
+    inverted = 0
+    seen = set()
+    while net in drivers and net not in seen:
+        seen.add(net)
+        cell, pins = drivers[net]
+        if BUFFER.match(cell):
+            net = pins["A"]
+        elif INVERTER.match(cell):
+            net = pins["A"]
+            inverted ^= 1
+        else:
+            break
+    return net, inverted
 
 
-def bypass_latches(text, pattern):
-    latch = re.compile(r"^(\s*)(sg13g2_dl\w+)\s+(" + pattern + r")\s*\((.*?)\);", re.S | re.M)
-
-    def buffer(match):
-        pins = dict((name, net.strip()) for name, net in pin_pattern_any.findall(match.group(4)))
-        return f"{match.group(1)}sg13g2_buf_1 {match.group(3)} (.A({pins['D']}), .X({pins['Q']}));"
-
-    text, count = latch.subn(buffer, text)
-    if count == 0:
-        sys.exit(f"no latch matches {pattern}")
-    return text
+def spaced(net):
+    """An escaped name ends at white space"""
+    return net + " " if net.startswith("\\") else net
 
 
-pin_pattern_any = re.compile(r"\.(\w+)\(((?:\{[^}]*\})|[^()]*)\)")
+def merge_gate_copies(text, gate_cell, copy_pattern):
+    """Each copy of a clock gate becomes a buffer from the gate that it copies.
+
+    A copy is merged only if its enable, test enable and clock come from the
+    same sources, with the same parity, as those of exactly one gate of the
+    RTL. The two then give the same gated clock, so the copy's loads may take
+    the gate's output instead.
+    """
+    instances = cells(text)
+    drivers = {}
+    for cell, pins, _ in instances.values():
+        output = "Y" if INVERTER.match(cell) else "X" if BUFFER.match(cell) else None
+        if output and output in pins:
+            drivers[pins[output]] = (cell, pins)
+
+    def key(pins):
+        return tuple(source(pins.get(pin), drivers) for pin in ("GATE", "SCE", "CLK"))
+
+    copy_name = re.compile(copy_pattern)
+    gates = {}
+    copies = []
+    for name, (cell, pins, match) in instances.items():
+        if cell != gate_cell:
+            continue
+        if copy_name.fullmatch(name):
+            copies.append(name)
+        else:
+            gates.setdefault(key(pins), []).append(name)
+    if not copies:
+        return text, []
+
+    merged = []
+    edits = []
+    for name in copies:
+        _, pins, match = instances[name]
+        originals = gates.get(key(pins), [])
+        if len(originals) != 1:
+            sys.exit(f"clock gate copy {name} matches {len(originals)} gates of the RTL: {originals}")
+        original = instances[originals[0]][1]
+        indent = re.match(r"\s*", match.group(0)).group(0)
+        edits.append((match.start(), match.end(),
+                      f"{indent}sg13g2_buf_1 {name} (.A({spaced(original['GCLK'])}), .X({spaced(pins['GCLK'])}));"))
+        merged.append((name, originals[0]))
+    for start, end, replacement in sorted(edits, reverse=True):
+        text = text[:start] + replacement + text[end:]
+    return text, merged
 
 
 def main():
@@ -76,21 +117,18 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-output", action="append", default=[])
-    parser.add_argument("--reference", help="reference netlist for --box-pin")
-    parser.add_argument("--box", help="black box cell whose pins are copied from the reference")
-    parser.add_argument("--box-pin", action="append", default=[])
-    parser.add_argument("--bypass-latches", help="pattern of lockup latch names to replace by buffers")
+    parser.add_argument("--gate-cell", default="sg13g2_slgcp_1", help="clock gate cell of the RTL's wrapper")
+    parser.add_argument("--gate-copies", help="pattern of the names of clock gate copies to merge")
     args = parser.parse_args()
 
     with open(args.netlist) as stream:
         text = stream.read()
     for port in args.remove_output:
         text = remove_output(text, args.top, port)
-    if args.bypass_latches:
-        text = bypass_latches(text, args.bypass_latches)
-    if args.box and args.box_pin:
-        with open(args.reference) as stream:
-            text = copy_box_pins(text, stream.read(), args.box, args.box_pin)
+    if args.gate_copies:
+        text, merged = merge_gate_copies(text, args.gate_cell, args.gate_copies)
+        for copy, original in merged:
+            print(f"equivalence netlist: {copy} merged into {original}")
     with open(args.output, "w") as stream:
         stream.write(text)
 

@@ -193,7 +193,6 @@ set antenna_cell      sg13g2_antennanp
 set antenna_margin    10
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_time_limit  3600
-set eco_full_route_nets 500
 
 # Finish
 set extraction_rules $platform_dir/IHP_rcx_patterns.rules

@@ -11,18 +11,16 @@ foreach layer [array names layer_adjustment] {
 read_spef $eco_source_dir/final.spef
 report_stage eco_before
 
-set block [ord::get_db_block]
-
 # Repairs
 # The repairs run on extracted wires. Nets whose pins changed or moved lose
-# their wires and are taken anew by an incremental global route. Where that
-# touches many nets (over eco_full_route_nets), every signal net is routed
-# again instead, because an incremental detailed route of 2,889 nets at the
-# top left cut shorts against the old wires. A full route moves wires that
-# the repairs had judged, so a second round repairs what it left, on the
-# wires extracted again.
+# their wires and are taken anew by an incremental global and detailed route.
+# Routing every net again instead, once more than 500 had changed, moved
+# wires that the repairs had judged and left the top with 82 slew misses and
+# setup 0.14 ns worse (run 021), where the incremental route left 6 and none,
+# with no router violation. A second round repairs what the first left, on
+# the wires extracted again.
 proc eco_round {round} {
-  global block build_dir eco_hold_margin eco_full_route_nets antenna_cell antenna_margin route_time_limit fill_cells
+  global build_dir eco_hold_margin antenna_cell antenna_margin route_time_limit fill_cells
   set snapshot [layout_snapshot]
   remove_fillers
   global_route -start_incremental
@@ -33,14 +31,6 @@ proc eco_round {round} {
   detailed_placement
   set touched [unwire_changes $snapshot]
   global_route -end_incremental
-  if {$touched > $eco_full_route_nets} {
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route
-  }
   puts "eco: round $round, $touched nets changed"
 
   repair_antennas $antenna_cell -ratio_margin $antenna_margin
@@ -49,15 +39,13 @@ proc eco_round {round} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-  return $touched
 }
 
-if {[eco_round 1] > $eco_full_route_nets} {
-  write_def $build_dir/eco_round1.def
-  extract_wires $build_dir/eco_round1.def $build_dir/eco_round1.spef
-  report_stage eco_round1
-  eco_round 2
-}
+eco_round 1
+write_def $build_dir/eco_round1.def
+extract_wires $build_dir/eco_round1.def $build_dir/eco_round1.spef
+report_stage eco_round1
+eco_round 2
 
 # ECO database
 set build_dir $eco_dir

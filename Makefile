@@ -180,7 +180,7 @@ views-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef $(foreach corner,slow
 	mkdir -p $$(HANDOFF_$(1))
 	cp $(BUILD)/$(1)/final.gds $$(HANDOFF_$(1))/$(1).gds
 	cp $(BUILD)/$(1)/final.v $$(HANDOFF_$(1))/$(1).v
-	cp $(BUILD)/$(1)/final.spef $$(HANDOFF_$(1))/$(1).spef
+	$(foreach corner,slow typ fast,cp $(BUILD)/$(1)/final_$(corner).spef $$(HANDOFF_$(1))/$(1)_$(corner).spef &&) true
 	cp $(BUILD)/$(1)/$(1).lef $(foreach corner,slow typ fast,$(BUILD)/$(1)/$(1)_$(corner).lib) $$(HANDOFF_$(1))/
 	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/longlife.sdc constraints/clock_trunk_ndr.tcl $$(HANDOFF_$(1))/
 endef

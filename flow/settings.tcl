@@ -159,6 +159,7 @@ array set eco_hold_margins {
   calib_engine  0.02
 }
 set eco_hold_margin $eco_hold_margins($level)
+set eco_slew_margin 25
 
 # Memory clocks
 set sram_clock_advance 0.35
@@ -190,7 +191,14 @@ set sram_clock_rounds  12
 
 # Routing
 set antenna_cell      sg13g2_antennanp
-set antenna_margin    10
+# The top's router judged 2 nets at partition pins clean that sign-off's
+# check found at ratios of 210 and 410 against 200, so the top repairs with
+# a wider margin.
+array set antenna_margins {
+  element_group 10
+  calib_engine  30
+}
+set antenna_margin $antenna_margins($level)
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_time_limit  3600
 

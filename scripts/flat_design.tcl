@@ -37,11 +37,12 @@ if {$mode ni {func shift}} {
 # Inputs
 set sdc_file $constraints_dir/$level.$mode.sdc
 set netlists [list $build_dir/final.v]
-set top_spef $build_dir/final.spef
+# Each corner reads its own copy, whose capacitance is scaled as sign-off scales it
+set top_spef $build_dir/final_$corner.spef
 if {$level ne $partition_master} {
   lappend netlists $partition_dir/final.v
 }
-set partition_spef $partition_dir/final.spef
+set partition_spef $partition_dir/final_$corner.spef
 set libraries [list [kit_view lib $cell_corner($corner)]]
 set lefs [list $tech_lef $cell_lef]
 foreach master $sram_masters {

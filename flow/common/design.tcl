@@ -87,7 +87,7 @@ proc lef_cut_resistances {} {
 # extraction gave the same resistance but about 10% less load on long nets,
 # and timing 0.22 ns better than sign-off's on the top's worst path.
 proc extract_wires {def spef} {
-  global tech_lef cell_lef sram_masters level partition_master partition_dir extraction_rules
+  global spef_scale tech_lef cell_lef sram_masters level partition_master partition_dir extraction_rules
   set lefs [list $tech_lef $cell_lef]
   foreach master $sram_masters {
     lappend lefs [kit_view lef $master]
@@ -101,7 +101,49 @@ proc extract_wires {def spef} {
   set ::env(EXTRACT_CUTS) [lef_cut_resistances]
   set ::env(EXTRACT_RULES) $extraction_rules
   exec {*}$::env(EXTRACTOR) $::env(FLOW_DIR)/common/extract.tcl >@ stdout 2>@ stderr
-  read_spef $spef
+  foreach corner {slow fast typ} {
+    scale_spef $spef [corner_spef $spef $corner] $spef_scale($corner)
+  }
+  read_extracted $spef
+}
+
+# Sign-off times the slow corner on 1.12 and the fast corner on 0.88 of the
+# extracted capacitance, which the flow's timing takes too: each corner gets a
+# copy of the SPEF with its capacitance unit scaled.
+array set spef_scale {
+  slow 1.12
+  fast 0.88
+  typ  1.0
+}
+
+proc corner_spef {spef corner} {
+  return "[file rootname $spef]_$corner.spef"
+}
+
+proc scale_spef {spef copy factor} {
+  set in [open $spef]
+  set out [open $copy w]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+      puts $out "*C_UNIT [expr {$value * $factor}] $unit"
+      break
+    }
+    puts $out $line
+  }
+  fcopy $in $out
+  close $in
+  close $out
+}
+
+# The corners of the session each read their own copy.
+proc read_extracted {spef} {
+  if {[llength $::session_corners] == 1} {
+    read_spef [corner_spef $spef $::session_corners]
+    return
+  }
+  foreach corner $::session_corners {
+    read_spef -corner $corner [corner_spef $spef $corner]
+  }
 }
 
 proc load_stage {stage corners} {

@@ -8,7 +8,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_tru
 foreach layer [array names layer_adjustment] {
   set_global_routing_layer_adjustment $layer $layer_adjustment($layer)
 }
-read_spef $eco_source_dir/final.spef
+read_extracted $eco_source_dir/final.spef
 report_stage eco_before
 
 # Repairs
@@ -41,6 +41,10 @@ proc eco_round {round} {
   check_placement -verbose
 }
 
+# The repairs judge new nets on global routes, whose detailed routes then came
+# out with slews up to 0.1 ns over the limit at the top, so the ECO repairs
+# slew with a wider margin.
+set slew_margin $eco_slew_margin
 eco_round 1
 write_def $build_dir/eco_round1.def
 extract_wires $build_dir/eco_round1.def $build_dir/eco_round1.spef

@@ -20,5 +20,5 @@ set ::NO_DRIVING_CELL 1
 set ::clock_tree_built 1
 read_constraints $corner
 read_rc_rules
-read_spef $build_dir/final.spef
+read_extracted $build_dir/final.spef
 write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib

@@ -15,11 +15,21 @@ EQCHECK  ?= eqcheck
 # (tools/logs/laypnr_read_spef_path.txt).
 STA      ?= sta -no_init -no_splash -threads 4 -exit
 
+# Goal and effort of each level's synthesis. At the top the reference
+# former's 16 x 18 multiply met its period only with the speed goal at high
+# effort (worst slack +0.28 ns against -1.86 ns balanced, for 0.3% more area
+# with the macros); the partition does best balanced (-0.64 against -0.86).
+SYNTH_GOAL_element_group    ?= balanced
+SYNTH_EFFORT_element_group  ?= medium
+SYNTH_GOAL_calib_engine     ?= speed
+SYNTH_EFFORT_calib_engine   ?= high
+
 # Synthesis of one level: $(call synthesize,TOP,FILES,SDC,NETLIST,BLACKBOXES,MACRO_LIBS)
 # Reports go to reports/ and the log to logs/ beside the netlist.
 synthesize = mkdir -p $(dir $(4))reports $(dir $(4))logs && \
 	env SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_SDC_DIR='$(SDC_HELPER_DIR)' \
 	SYNTH_NETLIST='$(4)' SYNTH_REPORT_DIR='$(dir $(4))reports' \
+	SYNTH_GOAL='$(SYNTH_GOAL_$(1))' SYNTH_EFFORT='$(SYNTH_EFFORT_$(1))' \
 	SYNTH_BLACKBOXES='$(5)' SYNTH_LIBS='$(SLOW_CELL_LIB) $(SLOW_SRAM_LIBS) $(6)' \
 	SYNTH_TECH_LEF='$(TECH_LEF)' SYNTH_LEFS='$(CELL_LEF)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 	SYNTH_THREADS=8 $(GATESYN) tools/synth.tcl > $(dir $(4))logs/synth.log 2>&1 \

@@ -4,17 +4,17 @@
 # partition cells without buffers: 24517
 # partition cell area um2 (scan): 342507
 # partition macro area um2: 571428
-# top cells: 10905
-# top buffers: 389
-# top cells without buffers: 10516
-# top cell area um2 (scan): 257274
+# top cells: 10942
+# top buffers: 623
+# top cells without buffers: 10319
+# top cell area um2 (scan): 261770
 # top macro area um2: 242022
-# all cells: 109753
+# all cells: 109790
 # east column bus nets: 543
 # die um: 2818.56 x 2460.78
 # die area mm2: 6.936
 # aspect ratio: 1.145
-# starting utilization: 0.619
+# starting utilization: 0.620
 # partition um: 2460.48 x 510.30
 # partition band utilization: 0.657
 # south strip um: 283.50

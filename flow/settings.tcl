@@ -135,9 +135,10 @@ set reset_tree_min_loads 64
 
 # Clock tree
 # The kit's fanout limit of 8 binds the tree too. Leaf clusters are held to
-# 7 sinks, so that a leaf net has room for one memory clock driver.
+# 6 sinks, so that a net has room for the drivers of both ports' memory
+# clocks (with 7, a partition's net drove 9 loads).
 set clock_max_fanout   8
-set cts_cluster_size   7
+set cts_cluster_size   6
 set cts_cluster_diameter 60
 # Routing and the memory clock drivers added up to 0.01 ns to trunk slews
 # built to the constraints' 0.35 ns, so the tree is built to a lower aim.

@@ -30,11 +30,6 @@ hold_synchronizer_nets 1
 global_placement -timing_driven -routability_driven -density $place_density
 hold_synchronizer_nets 0
 
-# Registers that the level places by its own rule
-if {[llength [info procs place_level_registers]]} {
-  place_level_registers
-}
-
 # Scan chains
 source $flow_dir/common/scan_stitch.tcl
 source $flow_dir/$level/scan_chains.tcl

@@ -717,11 +717,29 @@ Clock tree
 The sample clock enters at the south strip. The top's trunk runs up the east
 column and balances the four partition clock pins, the two top columns and the
 strip. Each partition's trunk runs west along its band. Trunks are on Metal4
-and Metal5 at twice the minimum width down to the last branch buffers, and the
-clock gates sit just below the trunk. Every SRAM clock pin is clocked 0.3 to
-0.4 ns ahead of its DOUT capture flops. Skew is measured over every
-sample-domain clock pin, SRAMs included, and held to 0.7 ns across the
-hierarchy by flat timing.
+and Metal5 at twice the minimum width (0.40 um), and the clock gates sit just
+below the trunk. The top's clock port is drawn on Metal4 and each partition's
+clock pin on Metal5, both 0.40 um wide, so that the trunk starts at full width.
+
+A trunk net is a clock net whose loads all pass the clock on (buffers,
+inverters, clock gates and partition clock pins), from the clock port to the
+inputs of the last branch buffers. A driver chain that serves one SRAM alone
+belongs to that SRAM's leaf. Every piece of wire of a trunk net is a trunk
+segment and must lie on Metal4 or Metal5 at 0.40 um. The only exception is the
+via stack down to a cell pin, which counts its vias and the short steps of
+metal between them that stay within 0.7 um of the pin. The router takes such
+a step where a pin's access point is off the trunk track, and it narrows the
+wire over the pin. The trunks are routed alone on their own layers before all
+other nets, so that the router reaches their pins by via stacks.
+
+Every SRAM clock pin is clocked ahead of its DOUT capture flops by what its
+read path needs at the slow corner with the long-life derates, plus 0.08 ns,
+and never behind them. With no advance the read paths of the routed partition
+miss by up to 0.26 ns, mostly because the late derate on the memory's own
+clock branch and the early derate on the flops' branch do not cancel. Any
+more advance only widens the skew. Skew is measured over every sample-domain
+clock pin, SRAMs included, and held to 0.7 ns across the hierarchy by flat
+timing.
 
 Long-life set-up
 ----------------

@@ -163,8 +163,9 @@ set eco_hold_margin $eco_hold_margins($level)
 set eco_slew_margin 25
 
 # Memory clocks
-set sram_clock_advance 0.35
-set sram_clock_window  {0.3 0.4}
+# Margin on each memory's read path, for what routing, extraction and the
+# retune tolerance still move after the advance is set
+set sram_read_margin 0.08
 set sram_clock_tolerance 0.03
 array set sram_clock_routed_rounds {
   element_group 8

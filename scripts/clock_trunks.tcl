@@ -9,11 +9,11 @@ set database [expr {[info exists ::env(TRUNK_DB)] ? $::env(TRUNK_DB) : "$build_d
 set report_file [expr {[info exists ::env(TRUNK_REPORT)] ? $::env(TRUNK_REPORT) : "$build_dir/reports/clock_trunks.rpt"}]
 set rule_file [file join [file dirname $::env(SDC_FILE)] clock_trunk_ndr.tcl]
 
-# A wire below the trunk layers counts as pin access when both of its ends lie
-# within this distance (um, Manhattan) of a pin of its own net. That covers
-# the via stack and the jog to a free trunk track next to a cell, which took
-# up to 5 um on the routed partition.
-set access_reach 5.0
+# Metal off the rule belongs to the via stack down to a pin when both of its
+# ends lie within this distance (um) of that pin: the router steps sideways by
+# up to a track between the vias of a stack where the pin's access point is
+# off the trunk track, and narrows the wire over the pin.
+set stack_reach 0.7
 
 proc fail {message} {
   puts "clock trunks: FAIL, $message"
@@ -77,10 +77,11 @@ if {![array size wanted_width]} {
 }
 
 # Trunk nets
-# A clock net is a trunk net when every load passes the clock on (a buffer,
-# an inverter, a clock gate or a hardened partition) and more than one sink
-# lies below it. A driver chain that leads to one memory alone is part of
-# that memory's leaf, so it is left out.
+# The trunk runs from the clock port to the inputs of the last branch
+# buffers: a clock net is a trunk net when every load passes the clock on (a
+# buffer, an inverter, a clock gate or a hardened partition) and more than
+# one sink lies below it. A driver chain that leads to one memory alone is
+# part of that memory's leaf, so it is left out.
 set clock_nets [sta::find_all_clk_nets]
 set clock_names {}
 foreach net $clock_nets {
@@ -192,12 +193,14 @@ set via_codes [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
 set rule_code $odb::dbWireDecoder_RULE
 set rect_code $odb::dbWireDecoder_RECT
 
+# Every wire of a trunk net is a segment and must lie on the trunk layers at
+# the rule's width, except for the via stack down to a pin.
 set rows {}
-set access_rows {}
+set stack_rows {}
 set violations 0
 set trunk_length 0.0
 set rule_count 0
-set access_count 0
+set stack_count 0
 set patch_count 0
 set unrouted {}
 set without_rule {}
@@ -259,9 +262,9 @@ foreach net $trunk_nets {
           set status ok
           incr rule_count
           set trunk_length [expr {$trunk_length + $length}]
-        } elseif {$reach <= $access_reach} {
-          set status access
-          incr access_count
+        } elseif {$reach <= $stack_reach} {
+          set status stack
+          incr stack_count
         } elseif {$on_trunk_layer} {
           set status narrow
           incr violations
@@ -271,8 +274,8 @@ foreach net $trunk_nets {
         }
         set row [format "%-52s %-8s %6.3f %9.2f %8.2f %10.2f %10.2f  %s" $name $layer_name [expr {$width / $dbu}] $length $reach \
           [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] $status]
-        if {$status eq "access"} {
-          lappend access_rows $row
+        if {$status eq "stack"} {
+          lappend stack_rows $row
         } else {
           lappend rows $row
         }
@@ -291,23 +294,23 @@ file mkdir [file dirname $report_file]
 set channel [open $report_file w]
 puts $channel "Clock trunks of $level from $database"
 puts $channel "Rule from $rule_file: $low_layer to $high_layer, widths [array get wanted_width] (database units)"
-puts $channel "Pin access: wires below $low_layer or narrower, with both ends within $access_reach um of a pin of their net"
+puts $channel "Via stacks down to pins: vias, and metal off the rule with both ends within $stack_reach um of a pin of its net"
 puts $channel ""
 set header [format "%-52s %-8s %6s %9s %8s %10s %10s  %s" net layer width length to_pin x y status]
-puts $channel "Trunk segments (um)"
+puts $channel "Trunk segments (um; to_pin is the farther end's distance from a pin of the net)"
 puts $channel $header
 foreach row $rows {
   puts $channel $row
 }
 puts $channel ""
-puts $channel "Pin access segments (um)"
+puts $channel "Metal of via stacks (um)"
 puts $channel $header
-foreach row $access_rows {
+foreach row $stack_rows {
   puts $channel $row
 }
 puts $channel ""
 puts $channel "Segments by layer: [lsort -stride 2 [array get segment_count]]"
-puts $channel "Vias by name (not judged, every via below $low_layer ends on a judged segment or a pin): [lsort -stride 2 [array get via_count]]"
+puts $channel "Vias by name (not judged): [lsort -stride 2 [array get via_count]]"
 puts $channel "Router patches (not judged): $patch_count"
 set rule_only {}
 foreach net [$block getNets] {
@@ -317,8 +320,8 @@ foreach net [$block getNets] {
 }
 puts $channel "Trunk nets without the clock_trunk rule: [llength $without_rule] [lrange $without_rule 0 19]"
 puts $channel "Nets with the rule that are no trunk nets: [llength $rule_only] [lrange $rule_only 0 19]"
-set summary [format "clock trunks: %s, %d trunk nets of %d clock nets, %d segments on the rule (%.0f um), %d pin access, %d violations" \
-  [expr {$violations ? "FAIL" : "PASS"}] [llength $trunk_nets] [llength $clock_nets] $rule_count $trunk_length $access_count $violations]
+set summary [format "clock trunks: %s, %d trunk nets of %d clock nets, %d segments on the rule (%.0f um), %d pieces of via stacks, %d violations" \
+  [expr {$violations ? "FAIL" : "PASS"}] [llength $trunk_nets] [llength $clock_nets] $rule_count $trunk_length $stack_count $violations]
 puts $channel $summary
 close $channel
 

@@ -124,8 +124,15 @@ set pin_lines ""
 regexp {unannotated drivers\.\n(.*?)Found \d+ partially} $annotation -> pin_lines
 foreach pin_name [split [string trim $pin_lines] "\n"] {
   set pin_name [string trim $pin_name]
-  set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+  # An unread input port of the top drives a net with no load too.
+  set driver [get_pins -quiet $pin_name]
+  if {$driver ne ""} {
+    set net [get_nets -quiet -of_objects $driver]
+  } else {
+    set driver [get_ports -quiet $pin_name]
+    set net [get_nets -quiet $pin_name]
+  }
+  if {$driver ne "" && ($net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0)} {
     incr loadless
   } else {
     lappend missing $pin_name

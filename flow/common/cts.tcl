@@ -20,6 +20,22 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
 set trunk_nets [assign_clock_trunk_ndr]
 puts "cts: $trunk_nets trunk nets on the double-width rule"
 
+# Trunk drivers
+# The builder sizes its cells for wires of the default width. A smallest
+# driver on a long double-width trunk missed the clock slew limit once
+# routed, so no trunk net keeps one.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regexp {^(sg13g2_(?:buf|inv))_1$} [[$inst getMaster] getName] -> family]} {
+      replace_cell [$inst getName] ${family}_2
+    }
+  }
+}
+
 # Memory clocks
 set ::clock_tree_built 1
 read_constraints {slow fast}

@@ -37,6 +37,9 @@ report_clocks grt
 save_stage grt
 
 # Detailed route
+# The trunks go first, alone on their own layers, so that each pin is
+# reached by a via stack.
+route_clock_trunks
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 
 # Memory clocks on extracted wires

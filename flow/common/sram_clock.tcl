@@ -2,7 +2,9 @@
 # The memories' clock pins are taken off the clock before the tree is built,
 # so that the tree balances the registers alone. Each pin is then hung on a
 # tree net through a buffer of its own, picked so that the pin is clocked
-# sram_clock_advance ahead of the registers that capture its DOUT.
+# ahead of the registers that capture its DOUT by what its read path needs
+# at the slow corner with the long-life derates, plus a margin, and never
+# behind them. Any more advance only widens the clock skew.
 
 proc sram_clock_pins {} {
   global sram_masters
@@ -66,6 +68,27 @@ proc capture_flops {clock_iterm} {
 
 proc clock_arrival {pin_path {edge rise}} {
   return [get_property [get_pins $pin_path] arrival_max_$edge]
+}
+
+# Worst setup slack of the paths from a memory clock pin through its DOUT
+proc read_slack {pin_path} {
+  set worst ""
+  foreach path [find_timing_paths -from [get_pins $pin_path] -path_delay max \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Advance that the read path of a pin needs: a change of the pin's arrival
+# moves the read slack by as much, so the need is the same whatever the
+# present advance.
+proc needed_advance {advance slack} {
+  global sram_read_margin
+  return [expr {max(0.0, $advance - $slack + $sram_read_margin)}]
 }
 
 proc capture_arrival {flops} {
@@ -157,11 +180,12 @@ proc chain_polarity {chain} {
 }
 
 # Picks the untried tap and driver chain whose predicted arrival, tap plus
-# chain, is nearest the target, among taps within reach of the pin that have
-# room for one more load under the fanout limit. Chain
+# chain, is nearest the target, among taps within reach of the pin that keep
+# one load spare under the fanout limit once the chain is on them, because a
+# full tap net broke the clock slew limit on routed wires. Chain
 # delays start from the table in the settings and follow what each pin
 # measured.
-proc pick_tap {taps target delays x y reach tried} {
+proc pick_tap {taps target delays x y reach tried {skip_trunks 0}} {
   global clock_max_fanout
   set best ""
   set best_error 1e9
@@ -170,13 +194,16 @@ proc pick_tap {taps target delays x y reach tried} {
     if {[lindex [nearest_pin $net $x $y] 0] > $reach} {
       continue
     }
+    if {$skip_trunks && [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
     set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         incr loads
       }
     }
-    if {$loads >= $clock_max_fanout} {
+    if {$loads + 1 >= $clock_max_fanout} {
       continue
     }
     dict for {chain delay} $delays {
@@ -275,7 +302,7 @@ proc drive_sram_clock {iterm tap} {
 # A pin whose port has no DOUT capture registers (a write-only port) follows
 # the other clock pin of its memory.
 proc hang_sram_clocks {detached} {
-  global sram_clock_advance sram_clock_reach
+  global sram_read_margin sram_clock_reach
   set hung {}
   set followers {}
   foreach item $detached {
@@ -291,8 +318,10 @@ proc hang_sram_clocks {detached} {
       set ::sram_clock_gate([sram_driver_name $iterm]) [gate_template $gate]
       set root_name [clock_root [$gate findITerm CLK]]
     }
+    # The read path is not timed before the pin is hung, so the first aim is
+    # the margin alone, and the retune rounds go on from what it measures.
     lassign [iterm_center $iterm] x y
-    set target [expr {[capture_arrival $flops] - $sram_clock_advance}]
+    set target [expr {[capture_arrival $flops] - $sram_read_margin}]
     set tap [pick_tap [tree_taps $root_name] $target [driver_delays $gated] $x $y $sram_clock_reach {}]
     if {$tap eq ""} {
       error "sram clock: no tree net within $sram_clock_reach um of [pin_name $iterm]"
@@ -343,14 +372,29 @@ proc clock_gate_of {net} {
   return ""
 }
 
-# Each pin whose advance is off the window moves to the untried tap and
+# How far a measured advance is off what the pin needs. With raise_only a
+# pin with more advance than it needs counts as settled, and one short of it
+# counts far worse than any with too much.
+proc advance_error {advance needed raise_only} {
+  global sram_clock_tolerance
+  if {!$raise_only} {
+    return [expr {abs($advance - $needed)}]
+  }
+  if {$advance >= $needed - $sram_clock_tolerance} {
+    return [expr {max(0.0, $advance - $needed)}]
+  }
+  return [expr {1.0 + $needed - $advance}]
+}
+
+# Each pin whose advance is off what it needs moves to the untried tap and
 # driver that its measured delays point to. A pin that has not settled when
-# the rounds end goes back to the best one it had.
-proc retune_sram_clocks {hung_var final} {
+# the rounds end goes back to the best one it had. On routed wires every
+# move also moves the tap net's other loads, so there only pins short of
+# their need move (raise_only), and neither to nor from a trunk net, whose
+# wires are routed ahead of the others at the tree stage.
+proc retune_sram_clocks {hung_var final {raise_only 0}} {
   upvar $hung_var hung
-  global sram_clock_advance sram_clock_tolerance sram_clock_reach
-  set low [expr {$sram_clock_advance - $sram_clock_tolerance}]
-  set high [expr {$sram_clock_advance + $sram_clock_tolerance}]
+  global sram_clock_tolerance sram_clock_reach
   set moved 0
   set retuned {}
   foreach item $hung {
@@ -359,6 +403,8 @@ proc retune_sram_clocks {hung_var final} {
     set arrival [clock_arrival [pin_name $iterm]]
     set capture [capture_arrival $flops]
     set advance [expr {$capture - $arrival}]
+    set slack [read_slack [pin_name $iterm]]
+    set needed [needed_advance $advance $slack]
     dict set measured $chain [expr {$arrival - $tap_arrival}]
     set offsets {}
     dict for {name delay} $measured {
@@ -369,9 +415,12 @@ proc retune_sram_clocks {hung_var final} {
     dict for {name delay} [driver_delays $gated] {
       dict set delays $name [expr {[dict exists $measured $name] ? [dict get $measured $name] : $delay + $offset}]
     }
-    dict set tried [list [$tap_net getName] $chain] [list $tap [expr {abs($advance - $sram_clock_advance)}]]
-    puts [format "sram clock: %s from %s by %s, advance %.3f" [pin_name $iterm] [$tap_net getName] $chain $advance]
-    if {$advance < $low || $advance > $high} {
+    set error [advance_error $advance $needed $raise_only]
+    dict set tried [list [$tap_net getName] $chain] [list $tap $error]
+    puts [format "sram clock: %s from %s by %s, advance %.3f, read slack %.3f, needed %.3f" \
+      [pin_name $iterm] [$tap_net getName] $chain $advance $slack $needed]
+    set fixed [expr {$raise_only && [$tap_net getNonDefaultRule] ne "NULL"}]
+    if {$error > $sram_clock_tolerance && !$fixed} {
       lassign [iterm_center $iterm] x y
       set next ""
       if {$final} {
@@ -386,8 +435,8 @@ proc retune_sram_clocks {hung_var final} {
           set next ""
         }
       } else {
-        set target [expr {$capture - $sram_clock_advance}]
-        set next [pick_tap [tree_taps $root_name] $target $delays $x $y $sram_clock_reach $tried]
+        set target [expr {$capture - $needed}]
+        set next [pick_tap [tree_taps $root_name] $target $delays $x $y $sram_clock_reach $tried $raise_only]
       }
       if {$next ne ""} {
         set tap [drive_sram_clock $iterm $next]
@@ -416,12 +465,14 @@ proc settle_sram_clocks {hung_var rounds} {
   set_dont_touch [get_cells *_sram_clock_*]
 }
 
+# A pin is short when its advance falls below what its read path needs by
+# more than the tolerance, and early when it exceeds it by as much. Short
+# pins are counted.
 proc report_sram_clocks {file} {
-  global sram_clock_window
-  lassign $sram_clock_window low high
+  global sram_clock_tolerance sram_read_margin
   set block [ord::get_db_block]
   set channel [open $file w]
-  puts $channel [format "%-52s %-14s %-28s %8s %8s %8s" pin drivers tap clock capture advance]
+  puts $channel [format "%-52s %-14s %-28s %8s %8s %8s %8s %8s" pin drivers tap clock capture advance slack needed]
   set outside 0
   foreach iterm [sram_clock_pins] {
     set arrival [clock_arrival [pin_name $iterm]]
@@ -432,10 +483,14 @@ proc report_sram_clocks {file} {
     }
     set capture [capture_arrival $flops]
     set advance [expr {$capture - $arrival}]
+    set slack [read_slack [pin_name $iterm]]
+    set needed [needed_advance $advance $slack]
     set mark ""
-    if {$advance < $low || $advance > $high} {
-      set mark " outside"
+    if {$advance < $needed - $sram_clock_tolerance} {
+      set mark " short"
       incr outside
+    } elseif {$advance > $needed + $sram_clock_tolerance} {
+      set mark " early"
     }
     set name [sram_driver_name $iterm]
     set chain {}
@@ -449,10 +504,10 @@ proc report_sram_clocks {file} {
       set input [$first findITerm CLK]
     }
     set tap [$input getNet]
-    puts $channel [format "%-52s %-14s %-28s %8.3f %8.3f %8.3f%s" [pin_name $iterm] \
-      [join $chain +] [$tap getName] $arrival $capture $advance $mark]
+    puts $channel [format "%-52s %-14s %-28s %8.3f %8.3f %8.3f %8.3f %8.3f%s" [pin_name $iterm] \
+      [join $chain +] [$tap getName] $arrival $capture $advance $slack $needed $mark]
   }
-  puts $channel "pins outside $low to $high ns: $outside"
+  puts $channel "read margin $sram_read_margin ns; pins short of the advance they need by more than $sram_clock_tolerance ns: $outside"
   close $channel
   return $outside
 }
@@ -504,11 +559,10 @@ proc settle_routed_sram_clocks {rounds spef} {
   unset_dont_touch [get_cells *_sram_clock_*]
   set hung [routed_sram_clocks]
   for {set round 0} {$round <= $rounds} {incr round} {
-    extract_parasitics -ext_model_file $extraction_rules
-    write_spef $spef
-    read_spef $spef
+    write_def [file rootname $spef].def
+    extract_wires [file rootname $spef].def $spef
     set ::sram_clock_rewired {}
-    if {![retune_sram_clocks hung [expr {$round == $rounds}]]} {
+    if {![retune_sram_clocks hung [expr {$round == $rounds}] 1]} {
       break
     }
     detailed_placement
@@ -520,7 +574,35 @@ proc settle_routed_sram_clocks {rounds spef} {
       }
     }
     global_route -end_incremental
+    route_clock_trunks
     detailed_route -verbose 0
   }
   set_dont_touch [get_cells *_sram_clock_*]
+}
+
+# Clock trunk routing
+# The trunk nets are routed alone, ahead of all other nets and on the trunk
+# layers only. Among the other nets the router stepped down to Metal2 and
+# Metal3 to reach a pin or to pass a neighbour; with the pins still free it
+# reaches each one by a via stack. The other nets are held as special nets
+# meanwhile, which the router leaves alone. Among routed nets a pin may have
+# no way in from the trunk layers, and the trunk nets are then left to the
+# next detailed route with the others.
+proc route_clock_trunks {} {
+  global clock_trunk_layers min_signal_layer max_signal_layer
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getNonDefaultRule] eq "NULL"} {
+      $net setSpecial
+      lappend held $net
+    }
+  }
+  lassign [split $clock_trunk_layers -] low high
+  if {[catch {detailed_route -bottom_routing_layer $low -top_routing_layer $high -verbose 0} message]} {
+    puts "clock trunks: left to the full route, $message"
+  }
+  foreach net $held {
+    $net clearSpecial
+  }
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_trunk_layers
 }

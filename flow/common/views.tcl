@@ -19,11 +19,6 @@ if {$::env(VIEW) eq "abstract"} {
 set ::NO_DRIVING_CELL 1
 set ::clock_tree_built 1
 read_constraints $corner
-# The view is written without the long-life derates, because the level above
-# applies them to the view's arcs as to any cell's; with them the top derated
-# the partition's arcs twice (a broadcast input's setup of 3.06 ns at the
-# slow corner became 3.47).
-unset_timing_derate
 read_rc_rules
 read_extracted $build_dir/final.spef
 write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib

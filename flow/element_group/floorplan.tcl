@@ -108,12 +108,24 @@ place_pin_groups left $band_y0 $band_y1 $west_groups
 set edge_y0 [expr {$core_y0 + 10}]
 set edge_y1 [expr {$core_y1 - 10}]
 set middle [expr {($edge_y0 + $edge_y1) / 2.0}]
+
+# Clock pin
+# The pin is drawn on Metal5 at the trunk rule's width, so that the top's
+# trunk lands on it without a narrow piece. It is placed before the other
+# pins, which then keep off its tracks.
+set rule_file [open [file join [file dirname $::env(SDC_FILE)] clock_trunk_ndr.tcl]]
+regexp -line {^create_ndr -name clock_trunk -width \{([^\}]*)\}} [read $rule_file] -> trunk_widths
+close $rule_file
+set clock_pin_y [expr {round($middle / $track_pitch_y) * $track_pitch_y}]
+place_pin -pin_name clk_sample -layer Metal5 -location [list $partition_width $clock_pin_y] \
+  -pin_size [list 1.0 [dict get $trunk_widths Metal5]] -force_to_die_boundary
+
 place_pin_groups right $edge_y0 [expr {$middle - 6}] {
   {mem_*}
   {code_*}
 }
 place_pin_groups right [expr {$middle - 6}] [expr {$middle + 6}] {
-  {clk_sample rst_n scan_en test_mode scan_in* scan_out*}
+  {rst_n scan_en test_mode scan_in* scan_out*}
 }
 place_pin_groups right [expr {$middle + 6}] $edge_y1 {
   {lane_out_*}

@@ -92,8 +92,7 @@ check-scan: $(PARTITION)/final.odb $(TOP)/final.odb
 	bash scripts/scan_shift.sh --level calib_engine
 
 check-idle-power: $(PARTITION)/final.odb $(TOP)/final.odb
-	bash scripts/idle_power.sh --level element_group
-	bash scripts/idle_power.sh --level calib_engine
+	bash scripts/idle_power.sh --build $(BUILD)
 
 # Damaged copies of the partition, each of which its check must fail
 check-routed-cases: $(PARTITION)/final.odb $(TOP)/final.odb

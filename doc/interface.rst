@@ -477,12 +477,13 @@ Where requests meet
        weight address in one cycle
      - The read returns the old word and the write is held back. A sweep
        write goes one cycle later. A window write goes in the next cycle that
-       the sweep leaves free, so it never takes a sweep slot. If port A reads
-       the same address again in the next cycle, which happens only at
-       address 0 (two starts of frame in a row, or a wrap from subband 255 to
-       0 followed by a start of frame), the held write goes ahead and that
-       read is skipped. Its sample takes the old word, which the memory's
-       output still holds
+       the sweep leaves free, so it never takes a sweep slot. Where port A's
+       previous read was of the same address and nothing has written it
+       since, the write is not held: it goes ahead, port A skips its read,
+       and the sample takes the old word, which the memory's output still
+       holds. That happens only at address 0: after a start of frame, after
+       a wrap from subband 255 to 0 that a start of frame follows, or after
+       a start of frame followed only by invalid cycles
    * - Port-A read and port-B read of the same address
      - Both return the stored word
    * - ``WEIGHT`` write and the sweep on the same weight

@@ -425,7 +425,8 @@ the weight is read in cycle ``T0 + 22`` and written in cycle ``T0 + 28``.
    * - ``T0 + 8m + 10 + 2k``
      - Port-B write of the new ``w_k(m)``, unless the lane is held
    * - ``T0 + 8m + 11 + 2k``
-     - The same write, if it waited for a port-A read of the same address
+     - The same write, if port A read the same address in ``T0 + 8m + 10 + 2k``
+       and its previous read was of another address
 
 Port B of lane ``k``'s weight memory is therefore read once every eight
 cycles, in cycle ``R = T0 + 8m + 4 + 2k``, and written six cycles after each
@@ -566,15 +567,19 @@ never lands on an updater slot. The updater writes a weight six cycles after
 reading it and reads the lane's next weight eight cycles after, so its writes,
 and a write delayed by a collision, never land on a read slot.
 
-Port A reads one address in two cycles running only at address 0, after two
-starts of frame in a row or after a wrap from subband 255 to 0 that a start of
-frame follows. A write held back by the first of those reads goes ahead in the
-second cycle, and port A skips that read, because DOUT still holds the word of
-the first read. The sample of the second cycle takes that word, which is the
-old weight. For example, with starts of frame in ``T0 + 10`` and ``T0 + 11``,
-lane 0's sweep write of ``w_0(0)`` is held in ``T0 + 10`` and written in
-``T0 + 11``, and both samples use the old ``w_0(0)``. An updater write therefore
-waits for port A one cycle at most.
+Where port A's previous read was of the same address and nothing has written
+it since, a port-B write to that address is not held: it goes ahead, port A
+skips its read, because DOUT still holds the word of the previous read, and
+the sample takes that word, which is the old weight. Port A repeats an
+address only at address 0: after a start of frame, after a wrap from subband
+255 to 0 that a start of frame follows, or after a start of frame followed
+only by invalid cycles. For example, with starts of frame in ``T0 + 9``,
+``T0 + 10`` and ``T0 + 11``, lane 0's sweep write of ``w_0(0)`` is due in
+``T0 + 10``, where port A repeats the read of ``T0 + 9``, so it is written in
+``T0 + 10``, and the samples of ``T0 + 10`` and ``T0 + 11`` use the old and the
+new ``w_0(0)``. With the first start of frame in ``T0 + 10``, the write is held
+in ``T0 + 10`` and written in ``T0 + 11``, and both samples use the old
+``w_0(0)``. An updater write therefore waits for port A one cycle at most.
 
 The read clock-to-output is up to 5.45 ns at the slow corner, or 6.18 ns with
 the derates, so every DOUT bit is captured by a flop at its pin with no logic

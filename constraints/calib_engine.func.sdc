@@ -81,7 +81,9 @@ set_output_delay {*}$sample_clock -min 0.0 $sample_scan_out
 # proof with scan_en held at 0 shows that its netlist does not either. The
 # lockup latches on both sides of a partition pass data half a cycle late,
 # which only the shift mode's period allows, so these paths are timed there.
-set_false_path -to [get_pins */scan_in*]
+# The exceptions pass through the partition pins, so that they hold in flat
+# timing of the hierarchy as well as against the partitions' views.
+set_false_path -through [get_pins */scan_in*]
 set_false_path -through [get_pins */scan_out*]
 
 # clk_fabric: AHB-Lite, south

@@ -161,6 +161,10 @@ array set eco_hold_margins {
 }
 set eco_hold_margin $eco_hold_margins($level)
 set eco_slew_margin 25
+# A small setup margin, because the flow's and sign-off's timers still differ
+# by a few ps on the same parasitics (-0.004 ns in sign-off on a path the
+# ECO left at 0).
+set eco_setup_margin 0.03
 
 # Memory clocks
 # Margin on each memory's read path, for what routing, extraction and the
@@ -193,12 +197,12 @@ set sram_clock_rounds  12
 
 # Routing
 set antenna_cell      sg13g2_antennanp
-# The top's router judged 2 nets at partition pins clean that sign-off's
-# check found at ratios of 210 and 410 against 200, so the top repairs with
-# a wider margin.
+# The top's router judged nets at partition pins clean that sign-off's check
+# found at ratios of 210 to 410 against 200 (30% margin still left one at
+# 213), so the top repairs with a wide margin.
 array set antenna_margins {
   element_group 10
-  calib_engine  30
+  calib_engine  50
 }
 set antenna_margin $antenna_margins($level)
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -20,12 +20,12 @@ report_stage eco_before
 # with no router violation. A second round repairs what the first left, on
 # the wires extracted again.
 proc eco_round {round} {
-  global build_dir eco_hold_margin antenna_cell antenna_margin route_time_limit fill_cells
+  global build_dir eco_setup_margin eco_hold_margin antenna_cell antenna_margin route_time_limit fill_cells
   set snapshot [layout_snapshot]
   remove_fillers
   global_route -start_incremental
   repair_all_nets {slow fast}
-  repair_timing -setup -skip_pin_swap
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   repair_timing -hold -hold_margin $eco_hold_margin
   repair_all_nets {slow fast}
   detailed_placement

@@ -1,6 +1,6 @@
 // Register map of the engine in the sample domain, served one access at a time.
-// An access is decoded in the cycle after the request and answered in the next,
-// with refused writes ending in ERROR and changing nothing. A WEIGHT access is
+// An access is checked in the two cycles after the request and answered in the
+// next, with refused writes ending in ERROR and changing nothing. A WEIGHT access is
 // passed to the lane's partition and answered when the partition acknowledges it,
 // while a posted read is started by WIN_REQUEST and collected into WIN_DATA in
 // the background.
@@ -144,6 +144,41 @@ module control_registers #(
     end
   end
 
+  // Check stage
+  // The checks of the write data are registered one by one in the cycle after
+  // the request, before the word's own check is picked from them. Together
+  // they were too deep for one cycle beside the row compare (design review
+  // F1). The bridge holds the address and data for the whole access.
+  logic check_valid;
+  logic row_refused_q;
+  logic frames_refused_q;
+  logic guard_refused_q;
+  logic delay_refused_q;
+  logic lanes_refused_q;
+  logic window_refused_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+      row_refused_q <= 1'b0;
+      frames_refused_q <= 1'b0;
+      guard_refused_q <= 1'b0;
+      delay_refused_q <= 1'b0;
+      lanes_refused_q <= 1'b0;
+      window_refused_q <= 1'b0;
+    end else begin
+      check_valid <= reg_req;
+      if (reg_req) begin
+        row_refused_q <= reg_wdata[4:0] == 5'd0 || row_taken;
+        frames_refused_q <= reg_wdata[7:0] < 8'd2 || reg_wdata[7:0] <= cfg_guard;
+        guard_refused_q <= reg_wdata[7:0] >= cfg_chip_frames;
+        delay_refused_q <= reg_wdata[3:0] == 4'd0;
+        lanes_refused_q <= reg_wdata[ELEMENTS-1:0] == '0;
+        window_refused_q <= !window_target && int'(window_element) >= ELEMENTS;
+      end
+    end
+  end
+
   // Read value and refusals
   always_comb begin
     mapped = 1'b1;
@@ -158,7 +193,7 @@ module control_registers #(
           read_value[4:0] = cfg_rows[5*k +: 5];
         end
       end
-      refused = int'(row_index) >= ELEMENTS || reg_wdata[4:0] == 5'd0 || row_taken;
+      refused = int'(row_index) >= ELEMENTS || row_refused_q;
     end else if (low_page) begin
       case (word)
         WORD_ID: begin
@@ -174,18 +209,18 @@ module control_registers #(
         end
         WORD_CHIP_FRAMES: begin
           read_value[7:0] = cfg_chip_frames;
-          refused = reg_wdata[7:0] < 8'd2 || reg_wdata[7:0] <= cfg_guard;
+          refused = frames_refused_q;
         end
         WORD_GUARD: begin
           read_value[7:0] = cfg_guard;
-          refused = reg_wdata[7:0] >= cfg_chip_frames;
+          refused = guard_refused_q;
         end
         WORD_SUBBAND_DELAY: begin
           read_value[7:0] = cfg_subband_delay;
         end
         WORD_CHIP_DELAY: begin
           read_value[3:0] = cfg_chip_delay;
-          refused = reg_wdata[3:0] == 4'd0;
+          refused = delay_refused_q;
         end
         WORD_SHIFTS: begin
           read_value[11:0] = {cfg_pre_shift, 4'd0, cfg_int_shift};
@@ -195,7 +230,7 @@ module control_registers #(
         end
         WORD_LANE_ENABLE: begin
           read_value[ELEMENTS-1:0] = cfg_lane_enable;
-          refused = reg_wdata[ELEMENTS-1:0] == '0;
+          refused = lanes_refused_q;
         end
         WORD_ANCHOR: begin
           read_value[8:0] = {cfg_anchor_enable, 4'd0, cfg_anchor_lane};
@@ -213,7 +248,7 @@ module control_registers #(
           read_only = 1'b1;
         end
         WORD_WIN_REQUEST: begin
-          refused = win_pending || (!window_target && int'(window_element) >= ELEMENTS);
+          refused = win_pending || window_refused_q;
         end
         WORD_WIN_DATA: begin
           read_value = win_data;
@@ -233,11 +268,9 @@ module control_registers #(
   assign error = !mapped || (weight_page && refused) || (reg_write && (read_only || refused));
 
   // Decode stage
-  // The refusal checks compare the write data with the row registers, which
-  // sit beside the partitions' pins up the east column, and the outcome enables
-  // those same registers. The outcome is registered here, so the access is
-  // carried out one cycle after the request. The bridge holds the address and
-  // data for the whole access.
+  // The outcome of the checks enables the row registers, which sit beside the
+  // partitions' pins up the east column, so it is registered too, and the
+  // access is carried out two cycles after the request.
   logic access_valid;
   logic access_error;
 
@@ -246,8 +279,8 @@ module control_registers #(
       access_valid <= 1'b0;
       access_error <= 1'b0;
     end else begin
-      access_valid <= reg_req;
-      if (reg_req) begin
+      access_valid <= check_valid;
+      if (check_valid) begin
         access_error <= error;
       end
     end

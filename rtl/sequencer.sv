@@ -690,7 +690,9 @@ module sequencer #(
       sweep_owed <= 1'b0;
     end else if (cancel_any || sweep_done) begin
       sweep_owed <= 1'b0;
-    end else if (period_complete && in_measured && cfg_update) begin
+    end else if (period_complete && in_measured && cfg_update && beam_run) begin
+      // A measured period whose beam side was cancelled before its last chip
+      // entered owes no sweep. At that cycle the beam run is the period's own.
       sweep_owed <= 1'b1;
     end
   end

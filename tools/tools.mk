@@ -7,6 +7,10 @@ export FLOW_THREADS
 GATESYN  ?= gatesyn
 LAYPNR   ?= laypnr -no_init -no_splash -threads $(FLOW_THREADS) -exit
 OPENROAD ?= env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+# The router's Tcl shell and the timer, as the checks call them
+LAYOUT_TCL = $(LAYPNR)
+TIMER_TCL  = $(STA)
 POPPY    ?= poppy
 EQCHECK  ?= eqcheck
 

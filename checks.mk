@@ -72,20 +72,20 @@ own-checks: finish
 
 check-trunks: $(PARTITION)/final.odb $(TOP)/final.odb
 	@status=0; $(foreach level,$(LEVELS),$(call check_run,$(level),\
-		$(call stage_env,$(level)) $(LAYPNR) scripts/clock_trunks.tcl,clock_trunks)) exit $$status
+		$(call stage_env,$(level)) $(LAYOUT_TCL) scripts/clock_trunks.tcl,clock_trunks)) exit $$status
 
 check-utilization: $(PARTITION)/final.odb $(TOP)/final.odb
 	@status=0; $(foreach level,$(LEVELS),$(call check_run,$(level),\
-		$(call stage_env,$(level)) $(LAYPNR) scripts/utilization.tcl,utilization)) exit $$status
+		$(call stage_env,$(level)) $(LAYOUT_TCL) scripts/utilization.tcl,utilization)) exit $$status
 
 check-flat-timing: $(PARTITION)/final.odb $(TOP)/final.odb
 	@status=0; $(foreach corner,slow fast,$(foreach mode,func shift,$(call check_run,calib_engine,\
-		$(call stage_env,calib_engine) CORNER=$(corner) MODE=$(mode) $(STA) scripts/flat_timing.tcl,flat_timing_$(mode)_$(corner)))) \
+		$(call stage_env,calib_engine) CORNER=$(corner) MODE=$(mode) $(TIMER_TCL) scripts/flat_timing.tcl,flat_timing_$(mode)_$(corner)))) \
 		exit $$status
 
 check-clock-skew: $(PARTITION)/final.odb $(TOP)/final.odb
 	@status=0; $(foreach corner,slow fast,$(call check_run,calib_engine,\
-		$(call stage_env,calib_engine) CORNER=$(corner) $(STA) scripts/clock_skew.tcl,clock_skew_$(corner))) exit $$status
+		$(call stage_env,calib_engine) CORNER=$(corner) $(TIMER_TCL) scripts/clock_skew.tcl,clock_skew_$(corner))) exit $$status
 
 check-scan: $(PARTITION)/final.odb $(TOP)/final.odb
 	bash scripts/scan_shift.sh --level element_group
@@ -96,7 +96,7 @@ check-idle-power: $(PARTITION)/final.odb $(TOP)/final.odb
 
 # Damaged copies of the partition, each of which its check must fail
 check-routed-cases: $(PARTITION)/final.odb $(TOP)/final.odb
-	env LAYPNR="$(LAYPNR)" STA="$(STA)" BUILD=$(BUILD) bash tests/cases/run_routed_cases.sh
+	env LAYOUT_TCL="$(LAYOUT_TCL)" TIMER_TCL="$(TIMER_TCL)" BUILD=$(BUILD) bash tests/cases/run_routed_cases.sh
 
 # Every level to GDS and views, the own checks, then a whole sign-off run of each level, one at a time
 signoff: gds views own-checks signoff-levels

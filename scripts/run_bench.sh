@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Runs the top-level testbench in Verilator, and with --poppy also in the simulator.
-#   scripts/run_bench.sh [--poppy] [--poppy-only] [--seed N] [--jobs N] [RUN ...]
+# Runs the top-level testbench in Verilator, and with --four-state also in the four-state
+# simulator, through its hook in tools/ (BENCH_SIM).
+#   scripts/run_bench.sh [--four-state] [--four-state-only] [--seed N] [--jobs N] [RUN ...]
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -9,12 +10,12 @@ runs_all=(workload converge model_case reset_sample reset_fabric breaks midperio
 seed=1
 jobs=4
 use_verilator=1
-use_poppy=0
+use_four_state=0
 selected=()
 while [ $# -gt 0 ]; do
   case "$1" in
-    --poppy) use_poppy=1 ;;
-    --poppy-only) use_poppy=1; use_verilator=0 ;;
+    --four-state) use_four_state=1 ;;
+    --four-state-only) use_four_state=1; use_verilator=0 ;;
     --seed) seed="$2"; shift ;;
     --jobs) jobs="$2"; shift ;;
     -h|--help) sed -n '2,3p' "$0"; exit 0 ;;
@@ -82,14 +83,14 @@ if [ $use_verilator -eq 1 ]; then
   done
 fi
 
-if [ $use_poppy -eq 1 ]; then
+if [ $use_four_state -eq 1 ]; then
   for name in "${selected[@]}"; do
-    log=$build/poppy_$name.log
+    log=$build/four_state_$name.log
     start=$(date +%s.%N)
-    poppy sim -f "$files" --top calib_engine_tb --seed "$seed" --build-threads "$jobs" \
+    "${BENCH_SIM:-tools/bench_sim.sh}" "$files" "$seed" "$jobs" \
       +test="$name" +seed="$seed" +period_ns=$period > "$log" 2>&1 || true
     end=$(date +%s.%N)
-    judge "$name" "$log" "$(echo "$end - $start" | bc)" poppy
+    judge "$name" "$log" "$(echo "$end - $start" | bc)" four-state
   done
 fi
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Damages scratch copies of the routed partition and runs the routed checks on
 # them. Every check must fail on its damaged copy, and fail because of the
-# damage. LAYPNR and STA give the command lines of the router and the timer.
+# damage. LAYOUT_TCL and TIMER_TCL give the command lines of the router and the timer.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -9,8 +9,8 @@ cd "$root"
 build=${BUILD:-build}
 partition=$build/element_group
 work=$build/checks/routed_cases
-: "${LAYPNR:?LAYPNR must give the router's command line}"
-: "${STA:?STA must give the timer's command line}"
+: "${LAYOUT_TCL:?LAYOUT_TCL must give the router's command line}"
+: "${TIMER_TCL:?TIMER_TCL must give the timer's command line}"
 
 passed=0
 failed=0
@@ -45,7 +45,7 @@ mkdir -p "$work"
 # Trunk moved to Metal3, and trunk narrowed
 for mode in layer narrow; do
   env BAD_TRUNK_IN="$partition/final.odb" BAD_TRUNK_OUT="$work/trunk_$mode.odb" BAD_TRUNK_MODE=$mode \
-    $LAYPNR tests/cases/bad_clock_trunk.tcl > "$work/trunk_$mode.make.log" 2>&1
+    $LAYOUT_TCL tests/cases/bad_clock_trunk.tcl > "$work/trunk_$mode.make.log" 2>&1
   damage=$(grep '^bad_clock_trunk:' "$work/trunk_$mode.make.log")
   net=$(echo "$damage" | sed -n 's/.* segment of \([^ ]*\) at (\([0-9.]*\) \([0-9.]*\)).*/\1/p')
   x=$(echo "$damage" | sed -n 's/.* at (\([0-9.]*\) .*/\1/p')
@@ -54,7 +54,7 @@ for mode in layer narrow; do
     continue
   fi
   env $(level_env element_group) TRUNK_DB="$work/trunk_$mode.odb" TRUNK_REPORT="$work/trunk_$mode.rpt" \
-    $LAYPNR scripts/clock_trunks.tcl > "$work/trunk_$mode.log" 2>&1
+    $LAYOUT_TCL scripts/clock_trunks.tcl > "$work/trunk_$mode.log" 2>&1
   status=$?
   wanted=$([ $mode = layer ] && echo "Metal3 .* layer" || echo "Metal4 +0.200 .* narrow")
   if [ $status != 0 ] && grep -Eq "^$net +$wanted\$" "$work/trunk_$mode.rpt" && grep -Eq "^$net .* $x " "$work/trunk_$mode.rpt"; then
@@ -75,10 +75,10 @@ python3 tests/cases/scale_spef_net.py "$partition/final.spef" "$work/timing/fina
 head -c 30000000 "$partition/final.spef" > "$work/spef/final.spef"
 
 timing() {
-  env $(level_env element_group) BUILD_DIR="$work/$1" CORNER=slow MODE=func $STA scripts/flat_timing.tcl > "$work/$1/timing.log" 2>&1
+  env $(level_env element_group) BUILD_DIR="$work/$1" CORNER=slow MODE=func $TIMER_TCL scripts/flat_timing.tcl > "$work/$1/timing.log" 2>&1
 }
 skew() {
-  env $(level_env element_group) BUILD_DIR="$work/$1" CORNER=slow $STA scripts/clock_skew.tcl > "$work/$1/skew.log" 2>&1
+  env $(level_env element_group) BUILD_DIR="$work/$1" CORNER=slow $TIMER_TCL scripts/clock_skew.tcl > "$work/$1/skew.log" 2>&1
 }
 setup_wns() {
   sed -n 's/.*setup WNS \(-*[0-9.]*\).*/\1/p' "$1"
@@ -134,7 +134,7 @@ fi
 if [ -r "$build/calib_engine/final.odb" ]; then
   tests/cases/truncated_partition_def.sh "$partition/final.def" "$work/truncated.def" 2> /dev/null
   env $(level_env calib_engine) UTILIZATION_PARTITION_DEF="$work/truncated.def" \
-    $LAYPNR scripts/utilization.tcl > "$work/truncated_def.log" 2>&1
+    $LAYOUT_TCL scripts/utilization.tcl > "$work/truncated_def.log" 2>&1
   status=$?
   if [ $status != 0 ] && grep -q 'components of' "$work/truncated_def.log"; then
     result 0 truncated_def "$(tail -1 "$work/truncated_def.log")"

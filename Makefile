@@ -131,20 +131,19 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/place.odb $(FLOW)/$(1)/cts.tcl $(FLOW)/comm
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/cts.odb $(FLOW)/$(1)/route.tcl $(FLOW)/common/route.tcl
 	$$(call stage_env,$(1)) $$(call layout,$(1),$(FLOW)/$(1)/route.tcl,route)
 
-$($(1)_ROUTED)/final.odb $($(1)_ROUTED)/final.def &: $(BUILD)/$(1)/route.odb $(FLOW)/$(1)/finish.tcl $(FLOW)/common/finish.tcl
+$(BUILD)/$(1)/routed/final.odb $(BUILD)/$(1)/routed/final.def &: $(BUILD)/$(1)/route.odb $(FLOW)/$(1)/finish.tcl $(FLOW)/common/finish.tcl
 	$$(call stage_env,$(1)) $$(call layout,$(1),$(FLOW)/$(1)/finish.tcl,finish)
 
-$($(1)_ECO)/final.odb $($(1)_ECO)/final.def &: $($(1)_ROUTED)/final.odb $(FLOW)/$(1)/eco.tcl $(FLOW)/common/eco.tcl \
-		$(FLOW)/common/incremental.tcl
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def &: $(BUILD)/$(1)/routed/final.odb $(FLOW)/$(1)/eco.tcl $(FLOW)/common/eco.tcl \
+		$(FLOW)/common/incremental.tcl $(FLOW)/common/choose_final.py
 	$$(call stage_env,$(1)) $$(call layout,$(1),$(FLOW)/$(1)/eco.tcl,eco)
+	python3 $(FLOW)/common/choose_final.py $(BUILD)/$(1)/routed $(BUILD)/$(1)/eco $(BUILD)/$(1) \
+		| tee $(BUILD)/$(1)/logs/choose_final.log
 endef
 # The ECO is part of each level's flow: the routed layout goes to routed/,
-# and the ECO on its extracted wires writes the final views that sign-off
-# reads and, for the partition, that the top is built against.
-element_group_ROUTED := $(PARTITION)/routed
-element_group_ECO    := $(PARTITION)
-calib_engine_ROUTED  := $(TOP)/routed
-calib_engine_ECO     := $(TOP)
+# the ECO on its extracted wires writes eco/, and the better of the two, by
+# the same figures on extracted wires, becomes the level's final views that
+# sign-off reads and, for the partition, that the top is built against.
 $(foreach level,element_group calib_engine,$(eval $(call level_stages,$(level))))
 
 $(TOP)/floorplan.odb: $(PARTITION_VIEWS)

@@ -1,4 +1,4 @@
-# Partition timing ECO on the routed database, which gives its final views
+# Partition timing ECO on the routed database
 
 source $::env(FLOW_DIR)/settings.tcl
 source $flow_dir/common/design.tcl
@@ -9,7 +9,7 @@ source $flow_dir/common/scan_check.tcl
 source $flow_dir/common/incremental.tcl
 
 set eco_source_dir $build_dir/routed
-set eco_dir $build_dir
+set eco_dir $build_dir/eco
 set ::clock_tree_built 1
 read_libraries {slow fast}
 read_db $eco_source_dir/final.odb

@@ -4,33 +4,33 @@
 # partition cells without buffers: 24517
 # partition cell area um2 (scan): 342507
 # partition macro area um2: 571428
-# top cells: 11341
+# top cells: 10942
 # top buffers: 623
-# top cells without buffers: 10718
-# top cell area um2 (scan): 277090
+# top cells without buffers: 10319
+# top cell area um2 (scan): 261770
 # top macro area um2: 242022
-# all cells: 110189
-# east column bus nets: 714
-# die um: 2886.72 x 2411.64
-# die area mm2: 6.962
-# aspect ratio: 1.197
+# all cells: 109790
+# east column bus nets: 543
+# die um: 2818.56 x 2460.78
+# die area mm2: 6.936
+# aspect ratio: 1.145
 # starting utilization: 0.620
-# partition um: 2460.48 x 498.96
-# partition band utilization: 0.694
-# south strip um: 279.72
+# partition um: 2460.48 x 510.30
+# partition band utilization: 0.657
+# south strip um: 283.50
 set partition_width 2460.48
-set partition_height 498.96
+set partition_height 510.30
 set partition_margin_x 4.80
 set partition_margin_y 3.78
 set partition_end_column 60.00
 set partition_macro_gap 70.00
-set die_width 2886.72
-set die_height 2411.64
+set die_width 2818.56
+set die_height 2460.78
 set top_margin_x 20.16
 set top_margin_y 22.68
 set west_column 40.32
-set east_column 345.60
-set east_bus_lane 285.60
+set east_column 277.44
+set east_bus_lane 217.44
 set channel 22.68
-set south_strip 279.72
+set south_strip 283.50
 set starting_utilization 0.62

@@ -318,15 +318,10 @@ module calib_engine #(
   logic                bcast_mode;
   logic                bcast_first;
   logic [7:0]          bcast_subband;
+  logic [4:0]          bcast_chip;
   logic [3:0]          bcast_preshift;
-  logic [3:0]          group_valid;
-  logic [3:0]          group_mode;
-  logic [3:0]          group_first;
-  logic [4*8-1:0]      group_subband;
-  logic [4*5-1:0]      group_chip;
-  logic [4*4-1:0]      group_preshift;
-  logic [4*5-1:0]      group_mu;
-  logic [ELEMENTS-1:0] group_hold;
+  logic [4:0]          bcast_mu;
+  logic [ELEMENTS-1:0] bcast_hold;
 
   sequencer #(
     .LANES (LANES)
@@ -375,15 +370,10 @@ module calib_engine #(
     .bcast_mode            (bcast_mode),
     .bcast_first           (bcast_first),
     .bcast_subband         (bcast_subband),
+    .bcast_chip            (bcast_chip),
     .bcast_preshift        (bcast_preshift),
-    .group_valid           (group_valid),
-    .group_mode            (group_mode),
-    .group_first           (group_first),
-    .group_subband         (group_subband),
-    .group_chip            (group_chip),
-    .group_preshift        (group_preshift),
-    .group_mu              (group_mu),
-    .group_hold            (group_hold)
+    .bcast_mu              (bcast_mu),
+    .bcast_hold            (bcast_hold)
   );
 
   // Beam integrator and reference former
@@ -442,15 +432,8 @@ module calib_engine #(
     .gated_clk   (bcast_clk)
   );
 
-  // The reference former and each partition take the broadcast word from a
-  // copy of their own (design review F6).
-  logic [4*32-1:0] group_data_q;
-
   always_ff @(posedge bcast_clk) begin
     bcast_data_q <= bcast_mode ? reference_word : integral_word;
-    for (int p = 0; p < 4; p++) begin
-      group_data_q[32*p +: 32] <= bcast_mode ? reference_word : integral_word;
-    end
   end
 
   // Code rows
@@ -614,15 +597,15 @@ module calib_engine #(
       .lane_out_data     (lane_out_data[p]),
       .lane_out_valid    (lane_out_valid[p]),
       .lane_out_sof      (lane_out_sof[p]),
-      .bcast_data        (group_data_q[32*p +: 32]),
-      .bcast_valid       (group_valid[p]),
-      .bcast_mode        (group_mode[p]),
-      .bcast_first       (group_first[p]),
-      .bcast_subband     (group_subband[8*p +: 8]),
-      .bcast_chip        (group_chip[5*p +: 5]),
-      .bcast_preshift    (group_preshift[4*p +: 4]),
-      .bcast_mu          (group_mu[5*p +: 5]),
-      .bcast_hold        (group_hold[LANES*p +: LANES]),
+      .bcast_data        (bcast_data_q),
+      .bcast_valid       (bcast_valid),
+      .bcast_mode        (bcast_mode),
+      .bcast_first       (bcast_first),
+      .bcast_subband     (bcast_subband),
+      .bcast_chip        (bcast_chip),
+      .bcast_preshift    (bcast_preshift),
+      .bcast_mu          (bcast_mu),
+      .bcast_hold        (bcast_hold[LANES*p +: LANES]),
       .code_rows         (code_rows_q[5*LANES*p +: 5*LANES]),
       .code_period_start (code_period_start),
       .code_chip         (code_chip),

@@ -61,23 +61,16 @@ module sequencer #(
   output logic [4*LANES-1:0]    reference_lane_enable,
   output logic                  bcast_busy,
 
-  // Broadcast bus, the reference former's copy
+  // Broadcast to the partitions
   output logic                  bcast_capture,
   output logic                  bcast_valid,
   output logic                  bcast_mode,
   output logic                  bcast_first,
   output logic [7:0]            bcast_subband,
+  output logic [4:0]            bcast_chip,
   output logic [3:0]            bcast_preshift,
-
-  // Broadcast bus, one copy for each partition
-  output logic [3:0]            group_valid,
-  output logic [3:0]            group_mode,
-  output logic [3:0]            group_first,
-  output logic [4*8-1:0]        group_subband,
-  output logic [4*5-1:0]        group_chip,
-  output logic [4*4-1:0]        group_preshift,
-  output logic [4*5-1:0]        group_mu,
-  output logic [4*LANES-1:0]    group_hold
+  output logic [4:0]            bcast_mu,
+  output logic [4*LANES-1:0]    bcast_hold
 );
 
   localparam int ELEMENTS = 4 * LANES;
@@ -714,55 +707,28 @@ module sequencer #(
   end
 
   // Broadcast bus registers
-  // Copy 4 is the reference former's and copies 0 to 3 the partitions'. Each
-  // partition's copy is placed beside its inputs, because from one set at the
-  // foot of the east column the northern partitions' inputs missed their
-  // budget (design review F6). All copies load the same values.
-  localparam int COPIES = 5;
-
-  logic [COPIES-1:0] bus_valid;
-  logic [COPIES-1:0] bus_mode;
-  logic [COPIES-1:0] bus_first;
-  logic [7:0]        bus_subband  [COPIES];
-  logic [3:0]        bus_preshift [COPIES];
-  logic [4:0]        bus_chip     [4];
-  logic [4:0]        bus_mu       [4];
-  logic [LANES-1:0]  bus_hold     [4];
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      bcast_valid    <= 1'b0;
+      bcast_mode     <= 1'b0;
+      bcast_first    <= 1'b0;
       code_sign_load <= 1'b0;
     end else begin
+      bcast_valid    <= stage_valid[3] && !(stage_integral[3] && kill_epoch[stage_epoch[3]]);
       code_sign_load <= header_load && pend_chip == 5'd0;
-    end
-  end
-
-  for (genvar c = 0; c < COPIES; c++) begin : g_bus
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        bus_valid[c] <= 1'b0;
-        bus_mode[c]  <= 1'b0;
-        bus_first[c] <= 1'b0;
-      end else begin
-        bus_valid[c] <= stage_valid[3] && !(stage_integral[3] && kill_epoch[stage_epoch[3]]);
-        if (header_load) begin
-          bus_first[c] <= pend_chip == 5'd0;
-        end else if (sweep_setup) begin
-          bus_mode[c]  <= 1'b1;
-          bus_first[c] <= 1'b0;
-        end else if (sweep_done) begin
-          bus_mode[c]  <= 1'b0;
-          bus_first[c] <= 1'b0;
-        end else if (bus_mode[c]) begin
-          bus_first[c] <= stage_valid[3] && stage_first[3];
-        end
+      if (header_load) begin
+        bcast_first <= pend_chip == 5'd0;
+      end else if (sweep_setup) begin
+        bcast_mode  <= 1'b1;
+        bcast_first <= 1'b0;
+      end else if (sweep_done) begin
+        bcast_mode  <= 1'b0;
+        bcast_first <= 1'b0;
+      end else if (bcast_mode) begin
+        bcast_first <= stage_valid[3] && stage_first[3];
       end
     end
   end
-
-  assign bcast_valid = bus_valid[4];
-  assign bcast_mode  = bus_mode[4];
-  assign bcast_first = bus_first[4];
 
   logic stage_clk;
 
@@ -784,65 +750,36 @@ module sequencer #(
 
   always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bus_last  <= 1'b0;
-      bus_final <= 1'b0;
+      bcast_subband <= 8'd0;
+      bus_last      <= 1'b0;
+      bus_final     <= 1'b0;
     end else if (stage_valid[3]) begin
-      bus_last  <= stage_last[3] && !(stage_integral[3] && kill_epoch[stage_epoch[3]]);
-      bus_final <= stage_final[3];
+      bcast_subband <= stage_subband[3];
+      bus_last      <= stage_last[3] && !(stage_integral[3] && kill_epoch[stage_epoch[3]]);
+      bus_final     <= stage_final[3];
     end
   end
 
-  for (genvar c = 0; c < COPIES; c++) begin : g_bus_fields
-    always_ff @(posedge stage_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        bus_subband[c] <= 8'd0;
-      end else if (stage_valid[3]) begin
-        bus_subband[c] <= stage_subband[3];
-      end
-    end
-
-    always_ff @(posedge chip_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        bus_preshift[c] <= 4'd0;
-      end else if (header_load && pend_chip == 5'd0) begin
-        bus_preshift[c] <= beam_pre_shift;
+  always_ff @(posedge chip_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bcast_chip     <= 5'd0;
+      bcast_preshift <= 4'd0;
+    end else if (header_load) begin
+      bcast_chip <= pend_chip;
+      if (pend_chip == 5'd0) begin
+        bcast_preshift <= beam_pre_shift;
       end
     end
   end
 
-  // The chip, MU and held lanes go to the partitions alone.
-  for (genvar p = 0; p < 4; p++) begin : g_bus_group
-    always_ff @(posedge chip_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        bus_chip[p] <= 5'd0;
-      end else if (header_load) begin
-        bus_chip[p] <= pend_chip;
-      end
+  always_ff @(posedge sweep_copy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bcast_mu   <= 5'd0;
+      bcast_hold <= '0;
+    end else if (!header_load && sweep_setup) begin
+      bcast_mu   <= bc_mu;
+      bcast_hold <= hold_lanes;
     end
-
-    always_ff @(posedge sweep_copy_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        bus_mu[p]   <= 5'd0;
-        bus_hold[p] <= '0;
-      end else if (!header_load && sweep_setup) begin
-        bus_mu[p]   <= bc_mu;
-        bus_hold[p] <= hold_lanes[LANES*p +: LANES];
-      end
-    end
-  end
-
-  assign bcast_subband  = bus_subband[4];
-  assign bcast_preshift = bus_preshift[4];
-
-  for (genvar p = 0; p < 4; p++) begin : g_group_bus
-    assign group_valid[p]            = bus_valid[p];
-    assign group_mode[p]             = bus_mode[p];
-    assign group_first[p]            = bus_first[p];
-    assign group_subband[8*p +: 8]   = bus_subband[p];
-    assign group_chip[5*p +: 5]      = bus_chip[p];
-    assign group_preshift[4*p +: 4]  = bus_preshift[p];
-    assign group_mu[5*p +: 5]        = bus_mu[p];
-    assign group_hold[LANES*p +: LANES] = bus_hold[p];
   end
 
   assign bcast_busy = bus_owner || sweep_state != SWEEP_IDLE;

@@ -286,12 +286,16 @@ Found during implementation
        the northern partitions' inputs missed by 0 to 0.39 ns between layouts
        (runs 023 and 025).
      - serious
-     - Open. Moving the broadcast registers up the column crowded it, and
-       views without derates were optimistic (run 023). A rank of broadcast
-       registers in front of each partition would make every partition see
-       the bus one cycle later, which shifts the lead of the code signs over
-       the broadcast words; that changes the schedule and needs the same
-       review as the two-cycle sweep before its RTL is written.
+     - Open after three attempts. Moving the broadcast registers up the
+       column crowded it, and views without derates were optimistic (run
+       023). A copy of the bus registers for each partition widened the bus
+       lane, so the derived die grew to 6.962 mm2, its shorter partition slab
+       missed setup by 0.12 ns and the top still missed by 0.24 ns (run 025).
+       A rank of broadcast registers in front of each partition would make
+       every partition see the bus one cycle later, which shifts the lead of
+       the code signs over the broadcast words; that changes the schedule and
+       needs the same review as the two-cycle sweep before its RTL is
+       written.
      - listed in the pending sign-off items
 
 Review of the two-cycle sweep

@@ -98,8 +98,10 @@ check-idle-power: $(PARTITION)/final.odb $(TOP)/final.odb
 check-routed-cases: $(PARTITION)/final.odb $(TOP)/final.odb
 	env LAYOUT_TCL="$(LAYOUT_TCL)" TIMER_TCL="$(TIMER_TCL)" BUILD=$(BUILD) bash tests/cases/run_routed_cases.sh
 
-# Every level to GDS and views, the own checks, then a whole sign-off run of each level, one at a time
+# Every level to GDS and views, the own checks, then a whole sign-off run of each level, one at a
+# time; a level that fails does not stop the next one's run
 signoff: gds views own-checks signoff-levels
 
 signoff-levels: gds views
-	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --out $(BUILD)/signoff/$(level) &&) true
+	@status=0; $(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --out $(BUILD)/signoff/$(level) || status=1;) \
+		exit $$status

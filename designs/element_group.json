@@ -36,6 +36,7 @@
       "rtl/control_registers.sv",
       "rtl/register_bridge.sv",
       "rtl/ahb_slave.sv",
+      "rtl/lockup_latch.sv",
       "rtl/calib_engine.sv",
       "tb/calib_tb_pkg.sv",
       "tb/calib_port_checks.sv",

@@ -146,8 +146,12 @@ First review
      - minor
      - A lockup latch where a chain leaves or enters a partition.
      - scan shift flush of all chains (``make check-scan``) on the final
-       netlists of runs 011 and 016. [figure: scan shift flush with the
-       latches in the RTL, from the final layouts]
+       netlists of runs 011 and 016, and of run 025 (release build) with
+       the latches in the RTL, where both chains of the partition and all
+       ten of the top passed. The flush runs without delays, and sign-off
+       still finds a shift-mode hold miss of up to 0.148 ns at the fast
+       corner from a partition's scan output into its exit latch (run 025,
+       listed)
 
 Second reading
 --------------

@@ -764,13 +764,14 @@ Budgets
    * - Item
      - Plan
    * - Cells
-     - 24,700 per partition and 10,900 at the top, about 110,000 in all,
+     - 24,700 per partition and 11,700 at the top, about 110,500 in all,
        counted at synthesis with the macros. The first estimate was 25,000
        and 17,000 (117,000). The first synthesis at ``LANES = 4`` gave 32,905
        and 11,395, the area work of the corrector, the updater and the
-       reference former brought that to 30,464 and 10,918, and the updater
-       at one update every two cycles, the narrowed reply registers and the
-       shorter reference former to 24,718 and 10,918
+       reference former brought that to 30,464 and 10,918, the updater at
+       one update every two cycles, the narrowed reply registers and the
+       shorter reference former to 24,712 and 10,918, and the top's
+       synthesis for speed to 24,712 and 11,656
    * - Standard-cell area
      - 0.343 mm2 per partition and 0.258 mm2 at the top after scan
        replacement, 1.63 mm2 in all. At 62% starting utilization with 2.53
@@ -781,8 +782,9 @@ Budgets
      - 571,430 um2 per partition, 242,022 um2 at the top, 2.53 mm2 in all
    * - SRAM read
      - 5.39 ns x 1.134 = 6.11 ns, plus 0.29 ns capture setup, 0.2 ns
-       uncertainty and 0.05 ns of leaf clock: 6.65 of 6.667 ns. The 0.3 to
-       0.4 ns clock advance gives the margin
+       uncertainty and 0.05 ns of leaf clock: 6.65 of 6.667 ns. Each memory's
+       clock advance, what its read path needs plus 0.08 ns, gives the
+       margin
    * - Latency
      - 8 cycles of 9
    * - IR drop

@@ -190,3 +190,66 @@ and area is the cell and macro area with utilization of the core.
      - 0
      - 0
      - 389,790 cells (85)
+   * - 020
+     - both
+     - synthesis only, area by unit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - partition 375,846 um2 of cells
+   * - 021
+     - both
+     - GDS, ECO in the flow (b5 build)
+     - 0 (top, sign-off)
+     - -
+     - 0.057
+     - 0
+     - 0
+     - top 6,412,147 (85)
+   * - 022
+     - both
+     - synthesis, die derived
+     - -
+     - -
+     - -
+     - -
+     - -
+     - die 6.936 mm2
+   * - 023
+     - top
+     - sign-off slack (b11 build)
+     - -0.004
+     - -0.004
+     - 0.026
+     - 0
+     - 0
+     - -
+   * - 024
+     - both
+     - clock trunks (b9, b11 builds)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 025
+     - partition
+     - sign-off, release
+     - 0.026
+     - 0
+     - 0.162
+     - 0
+     - 0
+     - 421,010 (64)
+   * - 025
+     - top
+     - sign-off, release
+     - -0.761
+     - -6.50
+     - -0.067
+     - 0
+     - 0
+     - 372,080 (30)

@@ -4,7 +4,7 @@ Partition memory clocks at the tree
 The ten SRAM clock pins of ``element_group`` are taken off the clock before
 the tree is built and hung back on a tree net through a driver of their own,
 so that each is clocked 0.3 to 0.4 ns ahead of the registers that capture
-its DOUT. The tree itself (laypnr's builder, clusters of 8) came out at 1.47
+its DOUT. The tree itself (the tree builder's, clusters of 8) came out at 1.47
 to 1.59 ns of latency and 7 levels.
 
 With one buffer per pin the only taps within reach were leaf nets, and the

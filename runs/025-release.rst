@@ -65,6 +65,16 @@ against -0.12 and 0.11 routed). The top's was not: it repaired hold and slew
 but its incremental route detoured a broadcast net, and its setup fell to
 -3.83 ns against -0.76 ns routed, so the routed top is the final one.
 
+CI
+--
+
+``.ci/run`` from a fresh clone of the release commit with an empty home
+folder passed in 25 min 44 s: model, set-up, lanes, four-state, bench, the
+sign-off command's function checks of both levels, the flow of both levels
+through the ECO, the floorplan check, early sign-off, the route gate and
+both equivalence proofs. The top's proof took 836 s of that, against 4 s on
+the netlist before the top was synthesized for speed; its budget is 1,200 s.
+
 Not run
 -------
 

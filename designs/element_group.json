@@ -4,6 +4,7 @@
     "rtl/calib_pkg.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/lockup_latch.sv",
     "rtl/sram_2p_256x32.sv",
     "rtl/sram_1p_256x64.sv",
     "rtl/code_generator.sv",
@@ -36,7 +37,6 @@
       "rtl/control_registers.sv",
       "rtl/register_bridge.sv",
       "rtl/ahb_slave.sv",
-      "rtl/lockup_latch.sv",
       "rtl/calib_engine.sv",
       "tb/calib_tb_pkg.sv",
       "tb/calib_port_checks.sv",

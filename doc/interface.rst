@@ -160,7 +160,8 @@ Every pin of ``element_group`` faces the top and lies on the partition's east
 edge, apart from the stream pins, whose west and east sides are given below.
 All signals are in the ``clk_sample`` domain. Every input is driven by a
 register at the top and every output comes from a register in the partition,
-except where the table says otherwise.
+except where the table says otherwise. Every ``bcast_*`` input and
+``code_sign_load`` is also taken by a register at the pins.
 
 .. list-table::
    :header-rows: 1
@@ -257,8 +258,8 @@ except where the table says otherwise.
    * - ``code_sign``
      - out
      - ``LANES``
-     - ``parity(row & bcast_chip)`` from the despreading copy, one cycle
-       after ``bcast_chip``
+     - ``parity(row & bcast_chip)`` from the despreading copy, two cycles
+       after ``bcast_chip`` at the pins
    * - ``mem_req``
      - in
      - 1
@@ -309,21 +310,24 @@ except where the table says otherwise.
      - 2 each
      - Partition scan chains; ``scan_out`` is 0 before stitching
 
-Broadcast timing. In integral mode ``bcast_valid`` is 1 at most every other
-cycle, once for each subband in order. ``bcast_chip``, ``bcast_first`` and
+Broadcast timing. The partition's logic works from the broadcast input
+register, one cycle after the pins, and the cycles below are counted at the
+pins. In integral mode ``bcast_valid`` is 1 at most every other cycle, once
+for each subband in order. ``bcast_chip``, ``bcast_first`` and
 ``bcast_preshift`` change only in a cycle without a word, and are stable from
 at least one cycle before the first word of a chip to its last. When the bus
-is free they change 8 cycles ahead. At ``CHIP_FRAMES = 2`` the broadcast is
+is free they change 7 cycles ahead. At ``CHIP_FRAMES = 2`` the broadcast is
 continuous and the lead is one cycle, so the partition takes the header and
 ``code_sign`` with each word. ``code_sign_load`` comes with chip 0's header,
 which is harmless because every row's chip 0 sign is +1.
 
-In reference mode the word for subband ``m`` comes exactly in cycle
-``T0 + 8m``, where ``T0`` is 32 cycles after the last integral word of chip 31.
-``bcast_mode`` is 1 from ``T0 - 16`` to ``T0 + 2103`` and drops 64 cycles
-after the last word. ``bcast_mu`` and ``bcast_hold`` are stable for that whole
-time. The specification (*Sweep schedule*) gives every memory access that
-follows from a word.
+In reference mode the word for subband ``m`` is at the pins exactly in cycle
+``T0 + 8m - 1``. ``T0`` is the cycle in which the first reference word is in
+the broadcast input register, 32 cycles after the last integral word of chip
+31 was there. ``bcast_mode`` is 1 at the pins from ``T0 - 17`` to
+``T0 + 2103`` and drops 65 cycles after the last word. ``bcast_mu`` and
+``bcast_hold`` are stable for that whole time. The specification (*Sweep
+schedule*) gives every memory access that follows from a word.
 
 Port budgets of the partition are derived from the top's: a partition input is
 driven by a top register placed at the partition edge, and an output feeds

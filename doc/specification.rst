@@ -264,14 +264,62 @@ codes cancel. ``PRE_SHIFT`` must be chosen so that every final estimate fits
 in 16+16 bits. The first chip writes without reading, so the memories need no
 clear pass. Despreading runs in every lane, enabled or not.
 
-Cycle numbers from here on count clock cycles at the partition ports. The
-reference former sees the broadcast bus in the same cycle as the partitions.
-A memory access in cycle ``c`` has its enable high during ``c`` and takes
-place at the clock edge that ends ``c``. The first word of a chip is on
-the bus 11 cycles after the chip's last beam sample was in the beam register,
-and the words follow exactly two cycles apart, so the last one comes 521
-cycles after that sample. At ``CHIP_FRAMES = 2`` the chips therefore follow
-each other on the bus without a gap.
+Every broadcast input of a partition (``bcast_data``, ``bcast_valid``,
+``bcast_mode``, ``bcast_first``, ``bcast_subband``, ``bcast_chip``,
+``bcast_preshift``, ``bcast_mu`` and ``bcast_hold``) is taken by a register
+at the partition's pins, the broadcast input register, and the reference
+former has a matching register at its inputs. The path from the top's
+broadcast registers at the foot of the east column to each partition, about
+2 mm, is then register to register, and no memory enable in a partition
+depends on that wire. The fields that matter only with a word (all but
+``bcast_valid`` and ``bcast_chip``) are clocked only in cycles with
+``bcast_valid`` at the pin, through a clock gate beside the pins, so that they
+take no clock in idle. That gate's enable is the one broadcast path that does
+not end at a flop.
+
+A word is *on the bus* in the cycle in which it is in the broadcast input
+registers, one cycle after it was at the partition pins. Cycle numbers from
+here on count clock cycles in that sense, and the reference former sees each
+word in the same cycle as the partitions. A memory access in cycle ``c`` has
+its enable high during ``c`` and takes place at the clock edge that ends
+``c``. The first word of a chip is on the bus 11 cycles after the chip's last
+beam sample was in the beam register (at the pins 10 cycles after), and the
+words follow exactly two cycles apart, so the last one comes 521 cycles after
+that sample. At ``CHIP_FRAMES = 2`` the chips therefore follow each other on
+the bus without a gap.
+
+The sequencer makes up for the input register by reading a finished chip's
+integrals one cycle sooner, five cycles after the chip's done pulse, so that
+every word reaches the partitions' logic in the same cycle, relative to the
+beam, as it would on a bus without the register. We chose that over letting
+the partitions see the bus one cycle later, because the despreading and the
+sweep then keep every cycle stated for them, at the partitions and at the
+element ports. The chip-integral memory has the slack for this, because the
+readout's first read (subband 0) comes two cycles after the chip's last
+integration write (subband 255), and subband 255 itself is read 512 cycles
+after that write.
+
+The header of a chip (``bcast_chip``, ``bcast_preshift`` and, in integral
+mode, ``bcast_first``) changes in a cycle without a word, at least one cycle
+before the chip's first word, and holds until its last word. When the bus is
+free it leads the first word by seven cycles. At ``CHIP_FRAMES = 2`` the lead
+is one cycle, because the header of chip ``c + 1`` changes in the cycle after
+the last word of chip ``c``. Each partition forms its lanes' chip signs
+(``code_sign``) from the registered ``bcast_chip`` one cycle later, so at the
+one-cycle lead the signs are ready exactly in the cycle of the first word.
+The partition takes them with each word (``bcast_sign_q``), and so does the
+reference former (``sign_q``). The input register delays the header and the
+words alike, so the lead on the bus is the same as at the pins.
+
+``code_sign_load`` comes with chip 0's header and loads the despreading copy
+of the rows from the injection copy. It is registered at the pins like the
+header, so the copy changes at the same place relative to the registered chip
+index as at the pins, and the enable of the rows' clock gate starts from a
+local flop. Its cycle does not matter to the arithmetic, because every row's
+sign in chip 0 is +1 and the header of chip 1 comes more than 500 cycles
+later. ``code_period_start`` and ``code_chip`` belong to the injection side
+and are not registered, because their timing sets that of ``inj_chip`` (see
+*Beam alignment*).
 
 For a word on the bus in cycle ``b``, each correlation memory reads the two
 estimates of the subband in cycle ``b`` and writes the two sums in cycle
@@ -341,6 +389,10 @@ The reference memory is single-port as well. For an integral word on the bus
 in cycle ``b`` it reads ``r(s)`` in cycle ``b + 4`` and writes the new sum in
 cycle ``b + 7``, so its reads and writes also fall in alternate cycles. Chip 0
 writes without reading. Posted reference reads take the cycles with neither.
+The reference former delays the period's lane enables by three cycles, to
+match the three registers that the chip signs pass (the partition's broadcast
+input register and code generator, and the former's own sign register), so
+``S`` and ``n`` change together when a period's chip 0 begins.
 
 LMS sweep
 ~~~~~~~~~
@@ -386,9 +438,9 @@ Sweep schedule
 
 The reference reaches the partitions on the broadcast bus, which is otherwise
 idle during the sweep. We call ``T0`` the cycle in which its first word is on
-the bus. ``T0`` comes 32 cycles after the last word of chip 31, ``bcast_mode``
-turns to reference 16 cycles before ``T0``, and ``r(m)`` is on the bus in
-cycle ``T0 + 8m``. The 256 words take 2,048 cycles.
+the bus. ``T0`` comes 32 cycles after the last word of chip 31,
+``bcast_mode`` turns to reference at the partition pins 17 cycles before
+``T0``, and ``r(m)`` is on the bus in cycle ``T0 + 8m``. The 256 words take 2,048 cycles.
 
 Each word starts four slots of two cycles, one for each lane in the order 0 to
 3. The slot of a lane that the partition does not have stays empty, so the
@@ -405,7 +457,7 @@ the weight is read in cycle ``T0 + 22`` and written in cycle ``T0 + 28``.
 
    * - Cycle
      - Access
-   * - ``T0 + 8m - 3``
+   * - ``T0 + 8m - 4``
      - Reference memory read of ``r(m)`` at the top
    * - ``T0 + 8m``
      - ``r(m)`` on the bus. Correlation memory read of ``e(m)`` of both lanes
@@ -460,11 +512,12 @@ reads are therefore held off in the six cycles after each sweep read. From
 broadcast of integrals. The sweep reads the reference memory in one cycle of
 eight, and posted reference reads take any of the other seven.
 
-``SWEEP_BUSY`` rises in cycle ``T0 - 31``, the cycle after the last word of
-chip 31. The sweep ends in cycle ``T0 + 2104``, 64 cycles after the last
-reference word and, at ``LANES = 4``, 47 cycles after the last write in any
-partition. From that cycle on ``bcast_mode`` is back at integral,
-``SWEEP_BUSY`` reads 0 and the sweep is no longer owed.
+``SWEEP_BUSY`` rises in cycle ``T0 - 32``, the cycle in which the last word
+of chip 31 is on the bus. The sweep ends in cycle ``T0 + 2104``, 64 cycles
+after the last reference word and, at ``LANES = 4``, 47 cycles after the last
+write in any partition. From that cycle on ``SWEEP_BUSY`` reads 0, the sweep
+is no longer owed and ``bcast_mode`` is back at integral at the partition
+pins.
 
 The sweep has to end within the update period that follows its measured
 period. Otherwise the sweep would still be owed when the next period starts,
@@ -629,14 +682,67 @@ The modes are ``func`` and ``shift``. In shift mode ``scan_en`` and
 inactive. The scan chains are ten at the top: chains 0 to 7 each pass through
 one partition chain and then part of the top's sample-domain flops, and chains
 8 and 9 hold the fabric-domain flops. Each partition has two chains. A lockup
-latch sits where a chain leaves or enters a partition, because the skew across
-the hierarchy (up to 0.7 ns) exceeds what a direct flop-to-flop shift path
-holds. No chain ends on a synchronizer's first stage.
+latch sits where a chain enters and where it leaves a partition, because the
+skew across the hierarchy (up to 0.7 ns) exceeds what a direct flop-to-flop
+shift path holds. A lockup latch holds only when it is clocked from the
+launching side of the skew. The entry latch is therefore at the top
+(``g_scan[c].u_entry_latch``), clocked by the top's clock, and the exit latch
+is inside the partition at the end of each chain
+(``g_chain_end[c].u_lockup``), clocked from the leaf of the chain's last flop.
+The partition's ``scan_out[c]`` is that latch's output, and the top's first
+flop of the chain takes it directly. The latch is open while the clock is
+low, so its output changes half a shift cycle after the last flop's edge. No
+chain ends on a synchronizer's first stage.
 
 ``rst_sample_n`` is the main reset. It is asserted asynchronously and released
-through a ``reset_sync`` in the sample domain. Each partition receives the
-synchronized reset as a registered input and retimes it locally, so its
-release comes two cycles after the top's.
+through a ``reset_sync`` in the sample domain, whose output drives only one
+release flop for each region of the die. A release flop is cleared at once
+when the synchronizer asserts the reset and loads 1 at the next edge after it
+releases it. Every register of the region takes its asynchronous reset from
+that flop, so the recovery paths stay inside the region and none crosses the
+die. The table gives the edge after which each region is out of reset. Edge 1
+is the first rising edge of ``clk_sample`` at which ``rst_sample_n`` is high,
+and a region that is out of reset after edge ``k`` has its first active edge
+at ``k + 1``.
+
+.. list-table:: Release of the sample reset
+   :header-rows: 1
+
+   * - Region
+     - Release flop
+     - Registers
+     - Out of reset after edge
+   * - Synchronizer
+     - ``u_reset_sync``
+     - every release flop below
+     - 2
+   * - West column
+     - ``release_west_q[p]``, beside partition ``p``'s west pins
+     - ``elem_valid_q[p]``, ``elem_sof_q[p]``
+     - 3
+   * - East column and beam input
+     - ``release_east_q``
+     - ``beam_valid_q``, ``corr_valid_q``, ``corr_sof_q``, ``inj_chip_q``,
+       ``inj_enable_q``
+     - 3
+   * - Top units
+     - ``release_units_q``
+     - register block, sample half of the bridge, sequencer and its input
+       copies (``seq_valid_q``, ``seq_sof_q``), beam integrator, reference
+       former, window, reply and init-done registers
+     - 3
+   * - Partitions
+     - ``group_rst_q[p]``, then the partition's own ``reset_sync``
+     - every register of the partition
+     - 5
+
+Every region of the top therefore leaves reset at the same edge, and the
+partitions two edges later. Each partition's weights are written to unity at
+edges 6 to 261, and init-done is set at the top after edge 262. The sequencer can start a period before the
+partitions are out of reset, which is why corrected-output valid stays low and
+weight accesses end with ERROR until init-done (see *Memories*). In shift mode
+``test_mode`` holds the reset of every region inactive, as it does the
+synchronizer's output.
 
 ``rst_fabric_n`` is asserted asynchronously and released synchronously to
 ``clk_fabric`` by the system, and it resets ``ahb_slave`` and the request half
@@ -667,9 +773,10 @@ Resets of one domain
    * - Reset
      - What it does
    * - ``rst_sample_n`` alone
-     - Every register of the sample domain returns to its default, every
-       period ends without being counted, the weights are written to unity
-       again, corrected-output valid drops until init-done, and the fabric
+     - Every register of the sample domain returns to its default and each
+       region leaves reset at the edge given in *Clocks, resets and modes*,
+       every period ends without being counted, the weights are written to
+       unity again, corrected-output valid drops until init-done, and the fabric
        side answers ERROR from the time it sees sample-ready fall until the
        sample side is back. An access in flight ends with ERROR.
    * - ``rst_fabric_n`` alone

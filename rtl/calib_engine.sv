@@ -51,8 +51,17 @@ module calib_engine #(
   assign test_enable = scan_en | test_mode;
 
   // Sample reset
+  // The synchronizer releases one flop for each region of the die, and each region's registers
+  // take their reset from that flop, so every recovery path stays inside its region. All of them
+  // load 1 at the same edge, one after the synchronizer; the partitions retime theirs once more.
   logic       rst_n;
+  logic [3:0] release_west_q;
+  logic       release_east_q;
+  logic       release_units_q;
   logic [3:0] group_rst_q;
+  logic [3:0] west_rst_n;
+  logic       east_rst_n;
+  logic       units_rst_n;
   logic [3:0] group_rst_n;
 
   reset_sync u_reset_sync (
@@ -64,18 +73,27 @@ module calib_engine #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      group_rst_q <= 4'b0000;
+      release_west_q  <= 4'b0000;
+      release_east_q  <= 1'b0;
+      release_units_q <= 1'b0;
+      group_rst_q     <= 4'b0000;
     end else begin
-      group_rst_q <= 4'b1111;
+      release_west_q  <= 4'b1111;
+      release_east_q  <= 1'b1;
+      release_units_q <= 1'b1;
+      group_rst_q     <= 4'b1111;
     end
   end
 
-  // Shift mode keeps the partitions out of reset whatever the chains shift through these flops.
+  // Shift mode keeps every region out of reset whatever the chains shift through these flops.
+  assign west_rst_n  = release_west_q | {4{test_mode}};
+  assign east_rst_n  = release_east_q | test_mode;
+  assign units_rst_n = release_units_q | test_mode;
   assign group_rst_n = group_rst_q | {4{test_mode}};
 
   // West input registers
-  // Each partition has its own valid and start of frame, placed beside its pins, and the
-  // sequencer has one more; they all take the same port in the same cycle.
+  // Each partition has its own valid and start of frame, placed beside its pins with its own
+  // release flop, and the sequencer has one more; they all take the same port in the same cycle.
   logic [3:0]         elem_valid_q;
   logic [3:0]         elem_sof_q;
   logic               seq_valid_q;
@@ -95,19 +113,25 @@ module calib_engine #(
     always_ff @(posedge west_clk[p]) begin
       elem_data_q <= elem_in_data[IN_BITS*p +: IN_BITS];
     end
+
+    always_ff @(posedge clk or negedge west_rst_n[p]) begin
+      if (!west_rst_n[p]) begin
+        elem_valid_q[p] <= 1'b0;
+        elem_sof_q[p]   <= 1'b0;
+      end else begin
+        elem_valid_q[p] <= elem_in_valid;
+        elem_sof_q[p]   <= elem_in_sof;
+      end
+    end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      elem_valid_q <= 4'b0000;
-      elem_sof_q   <= 4'b0000;
-      seq_valid_q  <= 1'b0;
-      seq_sof_q    <= 1'b0;
+  always_ff @(posedge clk or negedge units_rst_n) begin
+    if (!units_rst_n) begin
+      seq_valid_q <= 1'b0;
+      seq_sof_q   <= 1'b0;
     end else begin
-      elem_valid_q <= {4{elem_in_valid}};
-      elem_sof_q   <= {4{elem_in_sof}};
-      seq_valid_q  <= elem_in_valid;
-      seq_sof_q    <= elem_in_sof;
+      seq_valid_q <= elem_in_valid;
+      seq_sof_q   <= elem_in_sof;
     end
   end
 
@@ -129,8 +153,8 @@ module calib_engine #(
     beam_data_q <= cal_beam_data;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge east_rst_n) begin
+    if (!east_rst_n) begin
       beam_valid_q <= 1'b0;
     end else begin
       beam_valid_q <= cal_beam_valid;
@@ -189,7 +213,7 @@ module calib_engine #(
     .clk_fabric       (clk_fabric),
     .rst_fabric_n     (rst_fabric_n),
     .clk_sample       (clk),
-    .rst_sample_n     (rst_n),
+    .rst_sample_n     (units_rst_n),
     .test_mode        (test_mode),
     .test_enable      (test_enable),
     .fab_req          (fab_req),
@@ -250,7 +274,7 @@ module calib_engine #(
     .LANES (LANES)
   ) u_control_registers (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (units_rst_n),
     .test_enable          (test_enable),
     .reg_req              (reg_req),
     .reg_write            (reg_write),
@@ -327,7 +351,7 @@ module calib_engine #(
     .LANES (LANES)
   ) u_sequencer (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (units_rst_n),
     .test_enable           (test_enable),
     .in_valid              (seq_valid_q),
     .in_sof                (seq_sof_q),
@@ -384,7 +408,7 @@ module calib_engine #(
 
   beam_integrator u_beam_integrator (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (units_rst_n),
     .test_enable  (test_enable),
     .beam_data    (beam_data_q),
     .beam_take    (beam_take),
@@ -402,7 +426,7 @@ module calib_engine #(
     .LANES (LANES)
   ) u_reference_former (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (units_rst_n),
     .test_enable    (test_enable),
     .bcast_valid    (bcast_valid),
     .bcast_mode     (bcast_mode),
@@ -443,8 +467,8 @@ module calib_engine #(
   logic                  rows_load_q;
   logic                  rows_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge units_rst_n) begin
+    if (!units_rst_n) begin
       rows_load_q <= 1'b1;
     end else begin
       rows_load_q <= reg_ack;
@@ -473,8 +497,8 @@ module calib_engine #(
   logic [7:0]  estimate_addr_q;
   logic        request_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge units_rst_n) begin
+    if (!units_rst_n) begin
       window_req_q   <= 4'b0000;
       estimate_req_q <= 4'b0000;
     end else begin
@@ -508,8 +532,8 @@ module calib_engine #(
   logic [4*32-1:0] estimate_rdata;
   logic            reply_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge units_rst_n) begin
+    if (!units_rst_n) begin
       window_ack_q   <= 4'b0000;
       estimate_ack_q <= 4'b0000;
     end else begin
@@ -549,15 +573,15 @@ module calib_engine #(
   end
 
   // Partition scan chains
-  // Chain c runs through chain c % 2 of partition c / 2, with a lockup latch on each side
-  // of the partition, because the skew across the hierarchy exceeds what a direct shift
-  // path holds. The exit latches' outputs stay open here. The layout flow stitches the
-  // top's own flops from each exit latch to scan_out[c], and chains 8 and 9 through the
+  // Chain c runs through chain c % 2 of partition c / 2. A lockup latch at the top takes each
+  // chain into its partition, and the partition has its own latch at the chain's end, clocked
+  // from the partition's side, because the skew across the hierarchy exceeds what a direct
+  // shift path holds. The partitions' scan_out stay open here: the layout flow stitches the
+  // top's own flops from each of them to scan_out[c], and chains 8 and 9 through the
   // fabric-domain flops.
   logic [7:0] group_scan_in;
-  logic [7:0] group_scan_out;
   // verilator lint_off UNUSEDSIGNAL
-  logic [7:0] scan_exit;
+  logic [7:0] group_scan_out;
   // verilator lint_on UNUSEDSIGNAL
 
   for (genvar chain = 0; chain < 8; chain++) begin : g_scan
@@ -565,12 +589,6 @@ module calib_engine #(
       .clk      (clk),
       .data_in  (scan_in[chain]),
       .data_out (group_scan_in[chain])
-    );
-
-    lockup_latch u_exit_latch (
-      .clk      (clk),
-      .data_in  (group_scan_out[chain]),
-      .data_out (scan_exit[chain])
     );
   end
 
@@ -631,8 +649,8 @@ module calib_engine #(
   // Init done
   logic [3:0] init_done_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge units_rst_n) begin
+    if (!units_rst_n) begin
       init_done_q <= 4'b0000;
     end else begin
       init_done_q <= mem_init_done;
@@ -646,8 +664,8 @@ module calib_engine #(
   // is masked by the init state that it saw at the partition input.
   logic [5:0] weighted_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge units_rst_n) begin
+    if (!units_rst_n) begin
       weighted_q <= '0;
     end else begin
       weighted_q <= {weighted_q[4:0], init_done_all};
@@ -676,8 +694,8 @@ module calib_engine #(
     assign corr_out_data[OUT_BITS*p +: OUT_BITS] = corr_data_q;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge east_rst_n) begin
+    if (!east_rst_n) begin
       corr_valid_q <= 1'b0;
       corr_sof_q   <= 1'b0;
     end else begin
@@ -693,8 +711,8 @@ module calib_engine #(
   logic [ELEMENTS-1:0] inj_chip_q;
   logic                inj_enable_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge east_rst_n) begin
+    if (!east_rst_n) begin
       inj_chip_q   <= '0;
       inj_enable_q <= 1'b0;
     end else begin

@@ -60,8 +60,17 @@ module element_group #(
   assign clk         = clk_sample;
   assign test_enable = scan_en | test_mode;
 
-  // Chains are stitched in the layout flow.
-  assign scan_out = 2'b00;
+  // Chain-end lockup latches
+  // Each chain leaves the partition through a latch clocked here, on the leaf of the chain's last
+  // flop, so it holds against the skew to the top. The layout flow stitches the chain and connects
+  // its last flop to data_in, which is tied low until then.
+  for (genvar c = 0; c < 2; c++) begin : g_chain_end
+    lockup_latch u_lockup (
+      .clk      (clk),
+      .data_in  (1'b0),
+      .data_out (scan_out[c])
+    );
+  end
 
   // Local reset
   reset_sync u_reset_sync (
@@ -223,6 +232,50 @@ module element_group #(
     end
   end
 
+  // Broadcast input register
+  // The fields used only with a word are clocked in word cycles. Place u_bcast_in_gate beside the
+  // pins, because its enable is the one broadcast path that does not start at a flop here.
+  logic             bcast_in_clk;
+  logic             bcast_in_valid_q;
+  logic             bcast_in_mode_q;
+  logic             bcast_in_first_q;
+  logic [31:0]      bcast_in_data_q;
+  logic [7:0]       bcast_in_subband_q;
+  logic [4:0]       bcast_in_chip_q;
+  logic [3:0]       bcast_in_preshift_q;
+  logic [4:0]       bcast_in_mu_q;
+  logic [LANES-1:0] bcast_in_hold_q;
+  logic             code_sign_load_q;
+
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
+      bcast_in_valid_q <= 1'b0;
+      bcast_in_chip_q  <= 5'd0;
+      code_sign_load_q <= 1'b0;
+    end else begin
+      bcast_in_valid_q <= bcast_valid;
+      bcast_in_chip_q  <= bcast_chip;
+      code_sign_load_q <= code_sign_load;
+    end
+  end
+
+  clock_gate u_bcast_in_gate (
+    .clk         (clk),
+    .enable      (bcast_valid),
+    .test_enable (test_enable),
+    .gated_clk   (bcast_in_clk)
+  );
+
+  always_ff @(posedge bcast_in_clk) begin
+    bcast_in_mode_q     <= bcast_mode;
+    bcast_in_first_q    <= bcast_first;
+    bcast_in_data_q     <= bcast_data;
+    bcast_in_subband_q  <= bcast_subband;
+    bcast_in_preshift_q <= bcast_preshift;
+    bcast_in_mu_q       <= bcast_mu;
+    bcast_in_hold_q     <= bcast_hold;
+  end
+
   // Broadcast register
   logic             bcast_clk;
   logic [31:0]      bcast_word_q;
@@ -233,21 +286,21 @@ module element_group #(
   logic             despread_event_q;
   logic             reference_event_q;
 
-  assign bcast_word = bcast_mode ? bcast_data
-                                 : {$signed(bcast_data[31:16]) >>> bcast_preshift,
-                                    $signed(bcast_data[15:0]) >>> bcast_preshift};
+  assign bcast_word = bcast_in_mode_q ? bcast_in_data_q
+                                      : {$signed(bcast_in_data_q[31:16]) >>> bcast_in_preshift_q,
+                                         $signed(bcast_in_data_q[15:0]) >>> bcast_in_preshift_q};
 
   clock_gate u_bcast_gate (
     .clk         (clk),
-    .enable      (bcast_valid),
+    .enable      (bcast_in_valid_q),
     .test_enable (test_enable),
     .gated_clk   (bcast_clk)
   );
 
   always_ff @(posedge bcast_clk) begin
     bcast_word_q    <= bcast_word;
-    bcast_subband_q <= bcast_subband;
-    bcast_first_q   <= bcast_first;
+    bcast_subband_q <= bcast_in_subband_q;
+    bcast_first_q   <= bcast_in_first_q;
     bcast_sign_q    <= code_sign;
   end
 
@@ -256,8 +309,8 @@ module element_group #(
       despread_event_q  <= 1'b0;
       reference_event_q <= 1'b0;
     end else begin
-      despread_event_q  <= bcast_valid && !bcast_mode;
-      reference_event_q <= bcast_valid && bcast_mode;
+      despread_event_q  <= bcast_in_valid_q && !bcast_in_mode_q;
+      reference_event_q <= bcast_in_valid_q && bcast_in_mode_q;
     end
   end
 
@@ -278,7 +331,7 @@ module element_group #(
   logic             est_pending_q;
   logic             est_exists;
 
-  assign corr_read  = bcast_valid && (bcast_mode || !bcast_first);
+  assign corr_read  = bcast_in_valid_q && (bcast_in_mode_q || !bcast_in_first_q);
   assign corr_write = despread_pending_q && !corr_read;
   assign est_exists = 32'(mem_est_lane_q) < LANES;
 
@@ -294,7 +347,7 @@ module element_group #(
     if (!rst_local_n) begin
       sweep_block_q <= '0;
     end else begin
-      sweep_block_q <= {sweep_block_q[4:0], corr_read && bcast_mode};
+      sweep_block_q <= {sweep_block_q[4:0], corr_read && bcast_in_mode_q};
     end
   end
 
@@ -302,7 +355,7 @@ module element_group #(
     assign corr_est[j]  = est_pending_q && est_exists && (32'(mem_est_lane_q[1]) == j)
                           && !corr_read && !corr_write && !sweep_block;
     assign corr_en[j]   = corr_read || corr_write || corr_est[j];
-    assign corr_addr[j] = corr_write ? despread_addr_q : (corr_read ? bcast_subband : mem_est_addr_q);
+    assign corr_addr[j] = corr_write ? despread_addr_q : (corr_read ? bcast_in_subband_q : mem_est_addr_q);
 
     sram_1p_256x64 u_corr_memory (
       .clk   (clk),
@@ -447,8 +500,8 @@ module element_group #(
     .reference_first   (bcast_first_q),
     .reference         (bcast_word_q),
     .reference_subband (bcast_subband_q),
-    .mu                (bcast_mu),
-    .hold              (bcast_hold),
+    .mu                (bcast_in_mu_q),
+    .hold              (bcast_in_hold_q),
     .estimates         (estimate_q),
     .weights           (weight_q),
     .read_valid        (update_read_valid),
@@ -628,7 +681,7 @@ module element_group #(
 
   clock_gate u_row_gate (
     .clk         (clk),
-    .enable      (code_period_start || code_sign_load),
+    .enable      (code_period_start || code_sign_load_q),
     .test_enable (test_enable),
     .gated_clk   (row_clk)
   );
@@ -640,9 +693,9 @@ module element_group #(
       .rst_n        (rst_local_n),
       .row          (code_rows[5*k +: 5]),
       .period_start (code_period_start),
-      .sign_load    (code_sign_load),
+      .sign_load    (code_sign_load_q),
       .code_chip    (code_chip),
-      .bcast_chip   (bcast_chip),
+      .bcast_chip   (bcast_in_chip_q),
       .inj          (code_inj[k]),
       .sign         (code_sign[k])
     );

@@ -120,12 +120,39 @@ module reference_former #(
     .gated_clk   (datapath_clk)
   );
 
+  // Broadcast input register
+  // It matches the partitions' input register, so this former sees every word in the same cycle
+  // as they do. The raw valid and busy keep the gate open for it.
+  logic        bcast_in_valid_q;
+  logic        bcast_in_mode_q;
+  logic        bcast_in_first_q;
+  logic [7:0]  bcast_in_subband_q;
+  logic [3:0]  bcast_in_preshift_q;
+  logic [31:0] bcast_in_data_q;
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bcast_in_valid_q <= 1'b0;
+    end else begin
+      bcast_in_valid_q <= bcast_valid;
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    bcast_in_mode_q     <= bcast_mode;
+    bcast_in_first_q    <= bcast_first;
+    bcast_in_subband_q  <= bcast_subband;
+    bcast_in_preshift_q <= bcast_preshift;
+    bcast_in_data_q     <= bcast_data;
+  end
+
   // Code sum and scale
   // code_scale = S * R(n) = n * R(n) - negatives * 2 * R(n) for n enabled lanes, built in two
-  // stages. The lane enables are delayed to match the two registers that the chip signs pass (the
-  // partition's and ours), so S and n change together when a new period's chip 0 begins.
+  // stages. The lane enables are delayed to match the three registers that the chip signs pass
+  // (the partition's broadcast input register and code generator, and ours), so S and n change
+  // together when a new period's chip 0 begins.
   logic [ELEMENTS-1:0] sign_q;
-  logic [ELEMENTS-1:0] enable_delay [2];
+  logic [ELEMENTS-1:0] enable_delay [3];
   logic [4:0]          enable_count;
   logic [4:0]          negative_count;
   logic [17:0]         code_scale;
@@ -134,8 +161,9 @@ module reference_former #(
     sign_q          <= code_sign;
     enable_delay[0] <= lane_enable;
     enable_delay[1] <= enable_delay[0];
-    enable_count    <= popcount(enable_delay[1]);
-    negative_count  <= popcount(sign_q & enable_delay[1]);
+    enable_delay[2] <= enable_delay[1];
+    enable_count    <= popcount(enable_delay[2]);
+    negative_count  <= popcount(sign_q & enable_delay[2]);
     code_scale      <= 18'(enable_count) * 18'(reciprocal(enable_count))
                        - 18'(negative_count) * {reciprocal(enable_count), 1'b0};
   end
@@ -155,15 +183,15 @@ module reference_former #(
       stage_valid <= '0;
       stage_first <= '0;
     end else begin
-      stage_valid <= {stage_valid[DEPTH-1:1], bcast_valid && !bcast_mode};
-      stage_first <= {stage_first[DEPTH-1:1], bcast_first};
+      stage_valid <= {stage_valid[DEPTH-1:1], bcast_in_valid_q && !bcast_in_mode_q};
+      stage_first <= {stage_first[DEPTH-1:1], bcast_in_first_q};
     end
   end
 
   always_ff @(posedge datapath_clk) begin
-    stage_subband[1] <= bcast_subband;
-    stage_term[1]    <= {16'($signed(bcast_data[31:16]) >>> bcast_preshift),
-                         16'($signed(bcast_data[15:0]) >>> bcast_preshift)};
+    stage_subband[1] <= bcast_in_subband_q;
+    stage_term[1]    <= {16'($signed(bcast_in_data_q[31:16]) >>> bcast_in_preshift_q),
+                         16'($signed(bcast_in_data_q[15:0]) >>> bcast_in_preshift_q)};
     for (int i = 2; i <= DEPTH; i++) begin
       stage_subband[i] <= stage_subband[i-1];
     end

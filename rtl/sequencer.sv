@@ -419,8 +419,9 @@ module sequencer #(
   assign kill_epoch = {kill_run && beam_epoch, kill_run && !beam_epoch};
 
   // Read lead
-  // Reads of a finished chip start six cycles after its done pulse, so that its first word is
-  // on the bus ten cycles after the pulse and its header can lead by eight.
+  // Reads of a finished chip start five cycles after its done pulse, so that its first word
+  // leaves the bus registers nine cycles after the pulse and its header can lead by seven. The
+  // partitions register the bus once more at their pins, which this early start makes up for.
   logic [2:0] lead_count;
   logic       lead_bank;
   logic       lead_final;
@@ -443,7 +444,7 @@ module sequencer #(
       lead_final <= 1'b0;
       lead_epoch <= 1'b0;
     end else if (chip_done && !kill_epoch[done_epoch]) begin
-      lead_count <= 3'd5;
+      lead_count <= 3'd4;
       lead_bank  <= done_chip[0];
       lead_final <= done_chip == 5'd31;
       lead_epoch <= done_epoch;
@@ -605,7 +606,8 @@ module sequencer #(
   // Sweep schedule
   // The mode turns to reference 16 cycles after chip 31's last word is on the bus, the first
   // reference word follows 16 cycles later (T0), a word follows every eight cycles for the
-  // updater's two-cycle slots, and the mode returns 64 cycles after the last reference word.
+  // updater's two-cycle slots, and the mode returns 65 cycles after the last reference word, so
+  // that the sweep still ends 64 cycles after that word reaches the partitions' input registers.
   typedef enum logic [1:0] {
     SWEEP_IDLE,
     SWEEP_LEAD,
@@ -665,7 +667,7 @@ module sequencer #(
             sweep_index   <= sweep_index + 8'd1;
             if (sweep_index == 8'd255) begin
               sweep_state <= SWEEP_TAIL;
-              sweep_timer <= 8'd67;
+              sweep_timer <= 8'd68;
             end else begin
               sweep_timer <= 8'd7;
             end

@@ -274,8 +274,11 @@ broadcast registers at the foot of the east column to each partition, about
 depends on that wire. The fields that matter only with a word (all but
 ``bcast_valid`` and ``bcast_chip``) are clocked only in cycles with
 ``bcast_valid`` at the pin, through a clock gate beside the pins, so that they
-take no clock in idle. That gate's enable is the one broadcast path that does
-not end at a flop.
+take no clock in idle. Two clock-gate enables in a partition come straight
+from pins: that gate's, from ``bcast_valid``, and the code rows' gate, from
+``code_period_start``. Both gates are placed beside the pins, and each of the
+two pins has an input budget of its own (see *Budgets*), because a gate takes
+its enable ahead of the flops that it clocks.
 
 A word is *on the bus* in the cycle in which it is in the broadcast input
 registers, one cycle after it was at the partition pins. Cycle numbers from
@@ -294,10 +297,11 @@ every word reaches the partitions' logic in the same cycle, relative to the
 beam, as it would on a bus without the register. We chose that over letting
 the partitions see the bus one cycle later, because the despreading and the
 sweep then keep every cycle stated for them, at the partitions and at the
-element ports. The chip-integral memory has the slack for this, because the
-readout's first read (subband 0) comes two cycles after the chip's last
-integration write (subband 255), and subband 255 itself is read 512 cycles
-after that write.
+element ports. The chip-integral memory has the slack for this. Subband
+``s`` of a chip is read 257 + ``s`` cycles after its own last integration
+write, and at ``CHIP_FRAMES = 2`` and ``GUARD = 0`` it is read 511 - ``s``
+cycles before the chip two places on first writes the same word, so the
+earlier read only widens the second bound.
 
 The header of a chip (``bcast_chip``, ``bcast_preshift`` and, in integral
 mode, ``bcast_first``) changes in a cycle without a word, at least one cycle
@@ -547,7 +551,10 @@ or ``CONTROL.INJECT`` cleared. A measured period is cancelled if a break occurs
 between its start and the integration of its chip 31 at the beam side, or if
 ``cal_beam_valid`` is 0 for any beam sample that it integrates. A cancelled
 period is counted in ``CANCELLED_COUNT`` and is never swept; its broadcast and
-despreading stop.
+despreading stop. The word at the partition pins in the cycle in which the
+break is seen is still despread, one cycle later on the bus, and no later word
+reaches the pins. Only posted reads of the cancelled period can see where the
+estimates were cut, and the next chip 0 writes every word again.
 
 A break ends the running period. The counters then restart from the next
 in-place start of frame, and a new period starts there if ``INJECT`` is 1. A
@@ -738,9 +745,20 @@ at ``k + 1``.
 
 Every region of the top therefore leaves reset at the same edge, and the
 partitions two edges later. Each partition's weights are written to unity at
-edges 6 to 261, and init-done is set at the top after edge 262. The sequencer can start a period before the
-partitions are out of reset, which is why corrected-output valid stays low and
-weight accesses end with ERROR until init-done (see *Memories*). In shift mode
+edges 6 to 261, and init-done is set at the top after edge 262. No period
+can start before the partitions are out of reset, because ``INJECT`` resets
+to 0 and the sample half of the bridge takes no access before edge 19.
+Corrected-output valid stays low, and weight accesses end with ERROR, for the
+256-cycle initialization (see *Memories*). A partition is reset only together
+with the top, and every region is out of reset before the bridge takes its
+first access, so no window request can reach a partition in reset.
+
+The broadcast input registers of the partitions and the reference former
+clear their copies of ``bcast_valid`` (and, in the partitions, of
+``bcast_chip`` and ``code_sign_load``) with the sample reset. The other fields
+of the rank have no reset. They keep the last word until the next word loads
+them, and nothing reads them without a word. The fabric reset does not touch
+the rank. In shift mode
 ``test_mode`` holds the reset of every region inactive, as it does the
 synchronizer's output.
 

@@ -54,7 +54,9 @@
       "tb/calib_port_checks.sv",
       "tb/calib_engine_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases/model_sweep"
     ],

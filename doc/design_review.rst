@@ -384,3 +384,247 @@ there already, so only the documents changed for them.
      - The specification gives the last write for every ``LANES`` and the
        47-cycle gap to the sweep's end for ``LANES = 4`` only.
      - None, a correction of the text
+
+Review of the broadcast register rank
+-------------------------------------
+
+Every broadcast input of a partition, and ``code_sign_load``, is now taken by
+a register at the partition's pins, and the reference former takes the bus at
+the same stage. The sequencer reads each finished chip one cycle sooner, so
+every word still reaches the despreaders and the updater in the same cycle,
+relative to the beam, as before. This change was reviewed from the
+requirements and the specification alone, and the RTL was read only to check a
+suspicion. Each bench case named below was also run on the RTL with the fault
+put back (``scripts/bad_rtl_cases.sh``), and failed there. Cycles are bus
+cycles, as in the specification (*Broadcast and despreading*), unless the pins
+are named. We write ``t`` for the cycle in which a chip's last beam sample is
+in the beam register. Its done pulse is then in ``t + 1``, its header reaches
+the pins in ``t + 3`` when the bus is free, and its word for subband ``s`` is
+at the pins in ``t + 10 + 2s`` and on the bus in ``t + 11 + 2s``.
+
+Most of the cases we worked through showed no fault. They are kept in the
+first table because the bench can reuse their cycles.
+
+.. list-table:: Cases without a fault
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Case
+     - Cycles
+     - Outcome
+   * - Integral word against the correlation memory
+     - Word on the bus in ``b``: read in ``b``, the despreaders take the
+       captured estimates at the end of ``b + 2``, write in ``b + 3``, next
+       word in ``b + 2``. After a chip's last word in ``b``, a posted read
+       can take ``b + 2`` at the earliest and reloads the capture register at
+       the end of ``b + 3``, one edge after the despreaders took it.
+     - Every correlation-memory enable now starts from the rank, and the
+       cycles are the specification's
+   * - Integrals read one cycle sooner
+     - Subband ``s`` of chip ``c`` is read in ``t + 7 + 2s``. Its own last
+       write came 257 + ``s`` cycles before. At ``CHIP_FRAMES = 2`` and
+       ``GUARD = 0`` chip ``c + 2`` first writes the same memory, subband
+       ``s``, in ``t + 518 + s`` and first reads it in ``t + 770``
+     - No clash on either port (but see B6)
+   * - Header lead and code signs
+     - Bus free: header at the pins in ``t + 3``, first word in ``t + 10``,
+       lead 7. At ``CHIP_FRAMES = 2``: last word of chip ``c`` on the bus in
+       ``b``, header of ``c + 1`` in ``b + 1``, its signs from the code
+       generators in ``b + 2``, which is the cycle of its first word. The
+       partition takes the signs of the word's cycle. The former's code sum
+       uses the signs one cycle later, which still belong to the word
+     - Lead unchanged. The partition has no cycle to spare on the late side.
+       The former could take one more register on ``code_sign`` (for
+       example in a hold repair) without changing ``S``, but not one fewer
+   * - Despreading copy of the rows
+     - ``code_sign_load`` and chip 0's header on the bus in ``h``, copy
+       changed from ``h + 1``. At ``CHIP_FRAMES = 2`` after a measured
+       period, that period's last word in ``h - 1`` takes ``code_sign`` of
+       ``h - 1`` in the partitions and of ``h`` in the former, both formed
+       from the old copy
+     - Chip 0's signs are +1 with either copy, so the copy's cycle is free
+   * - A break's period start against ``code_sign_load``
+     - A break seen in cycle ``X`` stops a chip 0 header that would load in
+       ``X``. The nearest pair is ``code_sign_load`` at the pins in ``X`` and
+       the break's ``code_period_start`` in ``X + 1``. The rank moves the
+       copy to the edge ending ``X + 1``, where it still takes the injection
+       copy from before the start
+     - No change, and that chip 0 belongs to the period the break cancels
+   * - Sweep reads and writes
+     - Reference read of ``r(m)`` in ``T0 + 8m - 4``. Chip 31's last writes
+       are in ``T0 - 29`` (correlation) and ``T0 - 25`` (reference). The
+       sweep's first reads are in ``T0 - 4`` (reference), ``T0`` (correlation)
+       and ``T0 + 4 + 2k`` (port B). Window slots ``R + 1`` to ``R + 5`` and
+       ``R + 7``, the write that waits one cycle, and posted estimate reads in
+       ``T0 + 8m + 7`` are all partition cycles on the bus
+     - No clash, and every window and port-A outcome of the interface keeps
+       its cycle
+   * - End of the sweep
+     - ``SWEEP_BUSY`` and ``bcast_mode`` at the pins fall in ``T0 + 2104``
+       and the mode on the bus in ``T0 + 2105``. The last weight write is in
+       ``T0 + 2057`` at the latest, and the next integral word is at least
+       one update period later
+     - No clash
+   * - Start of frame during a broadcast
+     - In place: nothing. Off its place: a break (B5). During the sweep,
+       repeated port-A reads of address 0 meet the sweep's writes in the
+       cycles given in *Memories*, which are unchanged
+     - No change
+   * - Element stream
+     - The rank is not on the stream path, and the sweep uses port B only
+     - 8 cycles on every lane, 16 samples per cycle
+
+The table below gives what the rank holds after each reset. The sample reset
+is asserted in the same cycle throughout the die, through the release flops
+and the partitions' synchronizers. On release the top's regions are out of
+reset after edge 3 and the partitions after edge 5. No word can reach the
+pins until more than 800 cycles after that, because ``INJECT`` must be
+written, a period must start and a chip of at least 2 frames must arrive
+after a ``CHIP_DELAY`` of at least 1.
+
+.. list-table:: Broadcast input registers after each reset
+   :header-rows: 1
+   :widths: 28 26 18 28
+
+   * - Registers
+     - ``rst_sample_n`` alone
+     - ``rst_fabric_n`` alone
+     - The partition's own reset alone
+   * - Partition: copies of ``bcast_valid``, ``bcast_chip`` and
+       ``code_sign_load``
+     - 0 from the assertion, reset values at the pins until the first word
+     - Unchanged, the broadcast goes on
+     - 0 from the assertion, then the pins' values from the first edge out
+       of reset (see B4)
+   * - Partition: copies of ``bcast_mode``, ``bcast_first``, ``bcast_data``,
+       ``bcast_subband``, ``bcast_preshift``, ``bcast_mu`` and ``bcast_hold``
+     - No reset. They keep the last word (unknown after power-up or a scan
+       test) until the next word loads them, and nothing uses them without a
+       word
+     - Unchanged
+     - As for the sample reset
+   * - Reference former: copy of ``bcast_valid``
+     - 0 from the assertion
+     - Unchanged
+     - Unchanged
+   * - Reference former: copies of ``bcast_mode``, ``bcast_first``,
+       ``bcast_subband``, ``bcast_preshift`` and ``bcast_data``
+     - No reset. They follow the pins whenever the former's clock runs and
+       are used only with a word
+     - Unchanged
+     - Unchanged
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The specification allows one broadcast path that does not end at a
+       flop, the enable of the clock gate of the word fields, and says that
+       the rows' clock gate is enabled from a local flop. The rows' gate is
+       also enabled by ``code_period_start``, which is not registered. It
+       comes from the sequencer up the same column as the broadcast, on the
+       1.0 ns input budget that the broadcast missed by up to 0.761 ns in
+       run 025 (F6). A
+       gate takes its enable at its own clock, which runs ahead of the flops
+       it drives, so both paths get less of the cycle than a path into a rank
+       flop, and neither has a line of its own in the budget. Run 025's
+       excerpt names only the worst of its 40 endpoints, so whether
+       ``code_period_start`` was among them was not checked.
+     - serious
+     - Both gate enables get input budgets of their own, derived in the
+       constraints' partition port budgets, and both gates are placed beside
+       the pins. Registering ``code_period_start`` with the rows, which
+       changes nothing at the ports, was not taken, because the budget
+       covers the path without 25 more flops a partition.
+     - partition and top sign-off with the budgets derived again (see the
+       table of layout runs). No bench run can show this fault
+   * - B2
+     - At ``CHIP_FRAMES = 2`` with ``UPDATE = 0``, chip 0 of period P follows
+       chip 31 of P-1 on the bus, and P's header, lane enables and
+       ``PRE_SHIFT`` reach the pins in the cycle after P-1's last word. With
+       the rank and the former's lane enables still delayed by two cycles,
+       as before the rank, P-1's word for subband 255 is summed with P-1's
+       signs but P's enables and ``n``. A rank that took ``bcast_preshift``
+       or ``bcast_first`` from the pin fails on the same word. P-1 is never
+       swept here, so the wrong ``r(255)`` or ``e_k(255)`` shows only in a
+       posted read after P is cancelled before its own word for subband 255.
+       No bench run does that, so these stages are unchecked at that word.
+     - minor
+     - The three cycles that the specification (*Reference*) now gives.
+       Three or four are right, and from five on P's first word takes P-1's
+       enables.
+     - bench ``adjacent_periods_cut`` and ``adjacent_periods_swept``. The
+       first fails on a lane-enable delay of two or five cycles and on
+       ``bcast_preshift`` or ``bcast_first`` taken from the pin in either
+       place, the second on the delay of five and on ``bcast_first`` from
+       the partition's pin (patches ``bad_rank_*`` in ``tests/cases``). P
+       has 12 lanes and ``PRE_SHIFT = 1``, because chip 0's term is the
+       same at 15 and 16 lanes for every 16-bit ``a``, and differs between
+       12 and 16 lanes only for ``|a|`` above 8192
+   * - B3
+     - The specification gives no state of the rank after a reset, and its
+       reset table says that every register returns to its default, which
+       the word fields of the rank do not, having no reset. It also says that
+       the sequencer can start a period before the partitions are out of
+       reset. It cannot, because ``INJECT`` resets to 0 and the sample half
+       of the bridge takes no access until it has settled for 15 cycles,
+       which ends after edge 18. Corrected-output valid stays low for the
+       256-cycle initialization instead.
+     - minor
+     - Add the rank's state after each reset, as in the table above, and
+       give the initialization as the reason.
+     - bench ``reset_sample_broadcast``, which fails on a partition whose
+       copy of ``bcast_valid`` or ``bcast_chip`` has no reset. The reset
+       falls in the cycle with the word on the bus, because one cycle
+       earlier that copy holds 0 with or without its reset. The word fields
+       are not checked
+   * - B4
+     - A partition's own reset, alone, in the middle of a chip cannot happen
+       in the block, because the sequencer is reset in the same cycle. At the
+       partition's ports it can, and the specification gives no outcome.
+       After release the rank takes the next word, and the rest of the chip
+       is added into estimates that missed the words during the reset. In
+       the block the order of release is what matters. Posted reads are not
+       refused before ``INIT_DONE``, and one that reaches a partition still
+       in reset is lost, which leaves ``WIN_PENDING`` set until the next
+       sample reset. A request reaches a partition's pins after edge 20 at
+       the earliest, against the partitions' release after edge 5.
+     - note
+     - State that a partition is reset only together with the top, and that
+       every region is out of reset before the bridge has settled.
+     - bench ``reset_sample_posted_read``, whose first request is written
+       54 to 87 cycles after the release. It fails when the partitions leave
+       reset 128 cycles after the top (``WIN_PENDING`` stays set)
+   * - B5
+     - A break stops every word that has not reached the top's broadcast
+       registers, and the word at the pins in the cycle in which the break is
+       seen is still despread one cycle later. Because integrals are read one
+       cycle sooner, that word is now one subband further on, relative to
+       the beam, in every other break cycle. Only posted reads of a cancelled
+       period see the difference, and the specification states no cut.
+     - note
+     - None needed for the weights, because a cancelled period is never
+       swept and the next chip 0 overwrites every word. *Cancellation* now
+       states the cut: the word at the pins in the cycle in which the break
+       is seen is still despread.
+     - not covered: no bench run checks the cut (``cancel_cut`` was
+       proposed when the specification did not yet state it)
+   * - B6
+     - *Broadcast and despreading* justifies the earlier read by its distance
+       from the chip's last write, of subband 255. That write is to another
+       address and cannot clash. The bounds that matter are the word's own
+       last write and the next chip that integrates into the same memory
+       (row 2 of the first table), and reading sooner only widens the second.
+     - note
+     - Give those bounds instead: subband ``s`` is read 257 + ``s`` cycles
+       after its own last write and, at ``CHIP_FRAMES = 2`` and
+       ``GUARD = 0``, 511 - ``s`` cycles before chip ``c + 2`` writes it.
+     - bench ``model_case`` (``CHIP_FRAMES = 2``, ``GUARD = 0``) on the
+       changed RTL. It fails on the sequencer's read lead from before the
+       rank, where every sweep write lands one cycle late

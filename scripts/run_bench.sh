@@ -6,7 +6,8 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 
-runs_all=(workload converge model_case reset_sample reset_fabric breaks midperiod posted_read overflow collide registers lanes)
+runs_all=(workload converge model_case reset_sample reset_fabric breaks midperiod posted_read overflow collide registers lanes
+          adjacent_periods_cut adjacent_periods_swept reset_sample_broadcast reset_sample_posted_read reset_fabric_broadcast)
 seed=1
 jobs=4
 use_verilator=1
@@ -34,9 +35,11 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 files=$build/files.f
 {
   echo +define+FUNCTIONAL
+  echo +incdir+tb
   echo tb/calib_tb_pkg.sv
   echo tb/calib_port_checks.sv
   echo tb/calib_engine_tb.sv
+  echo tb/calib_rank_probes.sv
   ls rtl/*.sv
   for macro in RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
                RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal; do

@@ -66,6 +66,14 @@ set macro_halo_pins 3.0
 set macro_halo_side 8.0
 set macro_gap_min   40.0
 set pin_spacing_tracks 2
+# The foot of the east column's bus lane and the column's top rows stay open
+# for the broadcast, reply and injection registers that the placement puts
+# beside their pins. The foot holds two registers a row and room beside them
+# for their gates, clock buffers and repeaters. With no room beside them the
+# repeaters stood outside in the sparse lane and slews reached 1.3 ns.
+set bus_lane_foot_width  82.08
+set bus_lane_foot_height 279.72
+set north_register_rows 2
 
 # Scan
 # Each plain flop is swapped for its scan twin before the grid is built.
@@ -134,6 +142,12 @@ set reset_tree_levels    {calib_engine}
 set reset_tree_min_loads 64
 
 # Clock tree
+# The tree is built and timed with the resistance that extraction gives the
+# double-width trunks (see the tree stage), at the levels listed.
+set trunk_wire_levels {calib_engine}
+set trunk_wire_resistance 1.04e-3
+set trunk_wire_capacitance 1.12e-4
+set trunk_via_resistance 20.0e-3
 # The kit's fanout limit of 8 binds the tree too. Leaf clusters are held to
 # 6 sinks, so that a net has room for the drivers of both ports' memory
 # clocks (with 7, a partition's net drove 9 loads).
@@ -165,6 +179,44 @@ set eco_slew_margin 25
 # by a few ps on the same parasitics (-0.004 ns in sign-off on a path the
 # ECO left at 0).
 set eco_setup_margin 0.03
+# At the top, nets with less setup slack than this keep their wires through
+# the ECO. A detour of a long net in the column cost up to 3 ns, so a margin
+# that a small detour could eat is not enough. The partition's ECO repairs
+# setup on those very nets, so it holds none.
+array set eco_keep_slacks {
+  element_group -1e9
+  calib_engine  1.0
+}
+set eco_keep_slack $eco_keep_slacks($level)
+
+# Clock trim
+# At the top each partition's clock pin and each subtree root of the west
+# column is driven through a chain of its own from the tree stage on, which
+# delays it by about what the rest of the top's registers came out later once
+# routed than the tree had planned: 0.3 ns for the partitions, 0.25 ns for the
+# west column. On the routed layout a part that is still off the middle of
+# the top's other registers by more than the tolerance gets the chain, from
+# the same tree net, that brings it there. Chain delays are first guesses
+# (ns, slow corner), which the rounds replace with what each part measures.
+# A chain's cells stand a step (um) apart in front of its pin. The signal
+# nets of cells within the clearance (um) of a new chain cell are routed
+# again after the chain.
+set clock_trim_levels {calib_engine}
+set clock_trim_partition_chain {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_trim_west_chain {sg13g2_buf_4 sg13g2_buf_16}
+set clock_trim_tolerance 0.05
+set clock_trim_rounds 4
+set clock_trim_clearance 6.0
+set clock_trim_step 12.0
+set clock_trim_drivers {
+  sg13g2_buf_4                                            0.18
+  {sg13g2_buf_4 sg13g2_buf_16}                            0.28
+  {sg13g2_buf_4 sg13g2_buf_8}                             0.30
+  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}               0.42
+  {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}                0.45
+  {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}   0.60
+  {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}   0.62
+}
 
 # Memory clocks
 # Margin on each memory's read path, for what routing, extraction and the

@@ -63,11 +63,17 @@ cut_rows -halo_width_x $macro_halo_side -halo_width_y $macro_halo_pins
 # The channels carry straps and the routes around the partitions' corners,
 # so they take no cells. The bus lane at the west side of the east column
 # carries the broadcast, window and code wires up to the partitions' pins and
-# takes only the repeaters that those long wires need.
+# takes only the repeaters that those long wires need, except at its foot and
+# in the column's top rows, where the placement puts registers.
 foreach y $partition_y {
   block_placement $partition_x0 [expr {$y - $channel}] $partition_x1 $y
 }
-block_placement $partition_x1 $strip_y1 [expr {$partition_x1 + $east_bus_lane}] $core_y1 20
+set lane_x1 [expr {$partition_x1 + $east_bus_lane}]
+set foot_x1 [expr {$partition_x1 + $bus_lane_foot_width}]
+set foot_y1 [expr {$strip_y1 + $bus_lane_foot_height}]
+set lane_y1 [expr {$core_y1 - $north_register_rows * $row_height}]
+block_placement $foot_x1 $strip_y1 $lane_x1 $foot_y1 20
+block_placement $partition_x1 $foot_y1 $lane_x1 $lane_y1 20
 
 # Pins
 # Each partition's element streams enter at the west edge beside its

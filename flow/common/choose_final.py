@@ -1,18 +1,23 @@
 #!/usr/bin/env python3
-"""Take the ECO's layout as a level's final one only where it is no worse.
+"""Take the ECO's layout as a level's final one unless it is worse.
 
 The incremental route of an ECO can detour a net that the repairs had judged,
-and once left a path at the top 3 ns short. The ECO's and the routed layout's
-figures, both on extracted wires, are compared: the sum of the worst setup
-miss at the slow corner and the worst hold miss at the fast corner, then the
-slew misses, then router violations and wiring faults. The chosen layout's
-files are copied over the level's final views.
+and once left a path at the top 3 ns short; the ECO now keeps the wires of
+every net with little setup slack. The ECO's and the routed layout's figures,
+both on extracted wires, are compared: router violations and wiring faults,
+then the sum of the worst setup miss at the slow corner and the worst hold
+miss at the fast corner, then the slew misses. A kept net's slack still moves
+by up to 0.013 ns as the ECO routes its neighbours anew, so misses that differ
+by less than the tolerance count as equal. The chosen layout's files are
+copied over the level's final views.
 """
 
 import argparse
 import pathlib
 import shutil
 import sys
+
+TOLERANCE_NS = 0.02
 
 FILES = ["final.odb", "final.def", "final.v", "final_pg.v", "final.sdc",
          "final.spef", "final_slow.spef", "final_typ.spef", "final_fast.spef"]
@@ -39,10 +44,17 @@ def figures(folder):
     return values
 
 
-def rank(values):
-    misses = min(values["setup_wns_slow"], 0.0) + min(values["hold_wns_fast"], 0.0)
-    return (values["router_violations"] + values["wiring_faults"] == 0, round(misses, 3),
-            -values["max_slew_violations"])
+def misses(values):
+    return min(values["setup_wns_slow"], 0.0) + min(values["hold_wns_fast"], 0.0)
+
+
+def eco_is_worse(eco, routed):
+    clean = [values["router_violations"] + values["wiring_faults"] == 0 for values in (eco, routed)]
+    if clean[0] != clean[1]:
+        return clean[1]
+    if abs(misses(eco) - misses(routed)) >= TOLERANCE_NS:
+        return misses(eco) < misses(routed)
+    return eco["max_slew_violations"] > routed["max_slew_violations"]
 
 
 def main():
@@ -54,7 +66,7 @@ def main():
 
     routed = figures(args.routed)
     eco = figures(args.eco)
-    chosen = args.eco if rank(eco) >= rank(routed) else args.routed
+    chosen = args.routed if eco_is_worse(eco, routed) else args.eco
     for name in FILES:
         source = chosen / name
         if not source.exists():

@@ -9,6 +9,26 @@ foreach layer [array names layer_adjustment] {
 }
 source $flow_dir/common/scan_stitch.tcl
 source $flow_dir/common/sram_clock.tcl
+source $flow_dir/common/clock_trim.tcl
+
+# Trunk wire
+# The platform's figures price Metal4 and Metal5 at 0.63 to 0.68 ohm/um and
+# every via cut at 2 ohms, which is what the estimates of the trunks go by.
+# Extraction reads 0.44 ohm/um at double width as at single and the LEF's
+# 20 ohms a cut, and a routed trunk changes layer about 30 times a millimetre
+# and reaches each pin by a stack of four cuts: 1.8 ohm/um in all on the
+# top's trunks. The top's gated row copies came out 0.6 ns later than the tree
+# had planned. The tree stage therefore prices Metal4 and Metal5, which only
+# the trunks take here, at 0.44 ohm/um plus 30 cuts of 20 ohms a millimetre,
+# and every cut at 20 ohms.
+if {$level in $trunk_wire_levels} {
+  foreach layer {Metal4 Metal5} {
+    set_layer_rc -layer $layer -resistance $trunk_wire_resistance -capacitance $trunk_wire_capacitance
+  }
+  foreach via {Via1 Via2 Via3 Via4} {
+    set_layer_rc -via $via -resistance $trunk_via_resistance
+  }
+}
 
 # Tree
 # The builder's own rules are left off, and the trunk rule of the long-life
@@ -17,6 +37,9 @@ set detached [detach_sram_clocks]
 set_max_transition -clock_path $cts_slew_target [all_clocks]
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -apply_ndr none
+if {$level in $clock_trim_levels} {
+  puts "cts: [insert_trim_chains $clock_trim_partition_chain $clock_trim_west_chain] pins behind trim chains"
+}
 set trunk_nets [assign_clock_trunk_ndr]
 puts "cts: $trunk_nets trunk nets on the double-width rule"
 

@@ -11,6 +11,57 @@ foreach layer [array names layer_adjustment] {
 read_extracted $eco_source_dir/final.spef
 report_stage eco_before
 
+# Nets kept in place
+# A repair unwires the nets that it touches, and the incremental route took
+# them anew: at the top it once detoured a broadcast net and lost 3 ns of
+# setup. Every net whose setup slack at the slow corner is under the stated
+# slack therefore keeps its wires: the net is left alone by the repairs, and
+# its driver and loads keep their cells and places.
+proc keep_critical_nets {min_slack} {
+  set held {}
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set slack [get_property [get_pins [pin_name $driver]] slack_max]
+    if {![string is double -strict $slack] || $slack >= $min_slack} {
+      continue
+    }
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock]} {
+        $inst setDoNotTouch 1
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus FIRM
+          lappend ::eco_firm_cells $inst
+        }
+      }
+    }
+    dict set held [$net getName] $slack
+  }
+  return $held
+}
+
+proc check_kept_nets {held} {
+  set block [ord::get_db_block]
+  dict for {name slack} $held {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "eco: net $name, setup slack [format %.3f $slack] ns, lost its wires"
+    }
+  }
+}
+
+set eco_firm_cells {}
+set kept_nets [keep_critical_nets $eco_keep_slack]
+puts "eco: [dict size $kept_nets] nets under [format %.2f $eco_keep_slack] ns of setup slack kept in place"
+
 # Repairs
 # The repairs run on extracted wires. Nets whose pins changed or moved lose
 # their wires and are taken anew by an incremental global and detailed route.
@@ -30,6 +81,7 @@ proc eco_round {round} {
   repair_all_nets {slow fast}
   detailed_placement
   set touched [unwire_changes $snapshot]
+  check_kept_nets $::kept_nets
   global_route -end_incremental
   puts "eco: round $round, $touched nets changed"
 
@@ -50,6 +102,9 @@ write_def $build_dir/eco_round1.def
 extract_wires $build_dir/eco_round1.def $build_dir/eco_round1.spef
 report_stage eco_round1
 eco_round 2
+foreach inst [lsort -unique $eco_firm_cells] {
+  $inst setPlacementStatus PLACED
+}
 
 # ECO database
 set build_dir $eco_dir

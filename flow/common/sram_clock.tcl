@@ -127,7 +127,7 @@ proc tree_taps {root_name} {
         continue
       }
       set cell [$load getInst]
-      if {[string match *_sram_clock_* [$cell getName]]} {
+      if {[string match *_sram_clock_* [$cell getName]] || [string match *_clock_trim_* [$cell getName]]} {
         continue
       }
       foreach {pin flips} {X 0 Y 1} {

@@ -1,0 +1,537 @@
+# Clock trim of the top
+# The tree builder balances the top's registers and the partitions' clock
+# pins, against the insertion delay that the partitions' timing view states,
+# on its own wire estimate. Routed, two parts of the tree came out off that
+# balance: the partitions' registers about 0.3 ns early against the top's, and
+# the west column's registers 0.2 to 0.4 ns early against the rest of the
+# top, whose trunks run through the crowded strip and east column. Each
+# partition's clock pin and the root of each subtree that serves the west
+# column alone is therefore driven through a chain of its own from the tree
+# stage on, and on the routed layout every chain that leaves its part off
+# the middle of the top's other registers is changed for the one from the
+# same tree net that brings it there.
+
+proc trim_name {iterm} {
+  return [string map {[ _ ] "" . _ \\ "" / _} [pin_name $iterm]]_clock_trim
+}
+
+# Register clock pins below a net, through buffers, inverters and clock gates
+proc sinks_below {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set cell [$load getInst]
+      set output ""
+      foreach pin {X Y GCLK} {
+        set candidate [$cell findITerm $pin]
+        if {$candidate ne "NULL" && [$candidate getNet] ne "NULL"} {
+          set output $candidate
+        }
+      }
+      if {$output ne "" && [[$load getMTerm] getName] in {A CLK}} {
+        lappend queue [$output getNet]
+      } else {
+        lappend sinks $load
+      }
+    }
+  }
+  return $sinks
+}
+
+# Input pins of the sample clock tree's cells whose registers all lie in the
+# west column, the highest such cell on each path
+proc west_subtree_roots {} {
+  global partition_master
+  set dbu [dbu_per_micron]
+  set west_edge 1e9
+  foreach inst [instances_of $partition_master] {
+    set west_edge [expr {min($west_edge, [[$inst getBBox] xMin] / double($dbu))}]
+  }
+  set west {}
+  foreach net [sta::find_all_clk_nets] {
+    set sinks [sinks_below $net]
+    if {![llength $sinks] || [clock_root [lindex $sinks 0]] ne "clk_sample"} {
+      continue
+    }
+    set all_west 1
+    foreach sink $sinks {
+      set cell [$sink getInst]
+      if {[[$cell getMaster] isBlock] || [lindex [inst_center $cell] 0] >= $west_edge} {
+        set all_west 0
+        break
+      }
+    }
+    dict set west [$net getName] $all_west
+  }
+  set roots {}
+  dict for {name all_west} $west {
+    if {!$all_west} {
+      continue
+    }
+    set net [[ord::get_db_block] findNet $name]
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set cell [$driver getInst]
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} {
+      set input [$cell findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set parent [[$input getNet] getName]
+    if {![dict exists $west $parent] || ![dict get $west $parent]} {
+      lappend roots $input
+    }
+  }
+  return $roots
+}
+
+proc partition_clock_pins {} {
+  global partition_master
+  set pins {}
+  foreach inst [instances_of $partition_master] {
+    set iterm [$inst findITerm clk_sample]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Insertion delay of the partition's clock pin from its timing view: the
+# min_clock_tree_path and max_clock_tree_path tables of clk_sample, read at
+# the given input slew
+proc view_insertion {liberty slew} {
+  set channel [open $liberty]
+  set text [read $channel]
+  close $channel
+  set templates {}
+  foreach {match name index} [regexp -all -inline {lu_table_template\((\w+)\)\s*\{[^\}]*?index_1\("([^"]*)"\)} $text] {
+    dict set templates $name [split $index ,]
+  }
+  set start [string first {pin("clk_sample")} $text]
+  if {$start < 0} {
+    set start [string first {pin(clk_sample)} $text]
+  }
+  if {$start < 0} {
+    error "clock trim: no clk_sample pin in $liberty"
+  }
+  set insertion {}
+  foreach kind {min max} {
+    set at [string first "timing_type : ${kind}_clock_tree_path" $text $start]
+    if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
+      error "clock trim: no ${kind}_clock_tree_path for clk_sample in $liberty"
+    }
+    set index [dict get $templates $template]
+    set values [split $values ,]
+    set value [lindex $values end]
+    for {set i 1} {$i < [llength $index]} {incr i} {
+      set x0 [lindex $index [expr {$i - 1}]]
+      set x1 [lindex $index $i]
+      if {$slew <= $x1 || $i == [llength $index] - 1} {
+        set y0 [lindex $values [expr {$i - 1}]]
+        set y1 [lindex $values $i]
+        set value [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+        break
+      }
+    }
+    dict set insertion $kind $value
+  }
+  return $insertion
+}
+
+# Flat timing puts the late cell derate of the long-life set-up on the
+# partition's own tree.
+proc late_cell_derate {} {
+  set channel [open [file join [file dirname $::env(SDC_FILE)] longlife.sdc]]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^set_timing_derate -late -cell_delay ([0-9.]+)} $text -> derate]} {
+    error "clock trim: no late cell derate in longlife.sdc"
+  }
+  return $derate
+}
+
+# Inverters between the clock port and a net
+proc net_polarity {net} {
+  set polarity 0
+  while {[set driver [driver_iterm $net]] ne ""} {
+    set cell [$driver getInst]
+    if {[string match *_inv_* [[$cell getMaster] getName]]} {
+      set polarity [expr {!$polarity}]
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} {
+      set input [$cell findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $polarity
+}
+
+# Late arrival of the edge that becomes the registers' rising clock edge
+proc late_arrival {iterm} {
+  set edge [expr {[net_polarity [$iterm getNet]] ? "fall" : "rise"}]
+  return [get_property [get_pins [pin_name $iterm]] arrival_max_$edge]
+}
+
+# Middle of the late arrivals at the top's registers outside the trimmed
+# subtrees, memories left out
+proc reference_middle {trimmed} {
+  global sram_masters partition_master
+  set skip {}
+  foreach iterm $trimmed {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      foreach sink [sinks_below [$iterm getNet]] {
+        dict set skip [string map {\\ ""} [pin_name $sink]] 1
+      }
+    }
+  }
+  set arrivals {}
+  foreach pin [all_registers -clock clk_sample -clock_pins] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {$ref in $sram_masters || [string match ${partition_master}* $ref] \
+        || [dict exists $skip [string map {\\ ""} [get_full_name $pin]]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    error "clock trim: no register of clk_sample is timed"
+  }
+  return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+}
+
+# Middle of what lies below a trimmed pin, counted from the pin: the view's
+# insertion for a partition, the registers' arrivals for a west subtree
+proc insertion_below {iterm} {
+  global partition_dir partition_master
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set slew [get_property [get_pins [pin_name $iterm]] slew_max]
+    if {![string is double -strict $slew]} {
+      set slew 0.1
+    }
+    set insertion [view_insertion $partition_dir/${partition_master}_slow.lib $slew]
+    return [expr {[late_cell_derate] * ([dict get $insertion min] + [dict get $insertion max]) / 2.0}]
+  }
+  set arrivals {}
+  foreach sink [sinks_below [$iterm getNet]] {
+    lappend arrivals [late_arrival $sink]
+  }
+  set middle [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+  return [expr {$middle - [late_arrival $iterm]}]
+}
+
+# Builds a chain of buffers between a pin and a tree net, its cells close in
+# front of the pin, so that the tree keeps its wires and the chain adds the
+# delay of its cells. Spread along a long trunk, the chains' delay went with
+# their wires and changed by 0.8 ns from one chain to the next. Other loads on
+# an old chain's nets, such as antenna diodes, move to the net that drives
+# the pin.
+proc drive_through_chain {iterm tap_net chain} {
+  global clock_trim_step
+  set name [trim_name $iterm]
+  set block [ord::get_db_block]
+  # The first cell stays where it is, so that the tree net that feeds it
+  # keeps its route: routing a long trunk anew moved the registers on it.
+  set head [$block findInst ${name}_0]
+  set kept 0
+  if {$head ne "NULL" && [[$head getMaster] getName] eq [lindex $chain 0]} {
+    set kept 1
+  }
+  set old_nets {}
+  for {set stage $kept} {[set old [$block findInst ${name}_$stage]] ne "NULL"} {incr stage} {
+    foreach old_iterm [$old getITerms] {
+      if {[$old_iterm isOutputSignal] && [$old_iterm getNet] ne "NULL"} {
+        lappend old_nets [[$old_iterm getNet] getName]
+      }
+    }
+    odb::dbInst_destroy $old
+  }
+  if {$kept} {
+    set head_output [$head findITerm X]
+    set old_nets [linsert $old_nets 0 [[$head_output getNet] getName]]
+  }
+  $iterm disconnect
+  set riders {}
+  foreach old_name $old_nets {
+    set old_net [$block findNet $old_name]
+    if {$old_net eq "NULL"} {
+      continue
+    }
+    foreach load [$old_net getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend riders $load
+      }
+      $load disconnect
+    }
+    odb::dbNet_destroy $old_net
+  }
+  lassign [iterm_center $iterm] x y
+  if {$kept} {
+    lassign [inst_center $head] px py
+    set net [new_net ${name}_0_out]
+    $head_output connect $net
+    lappend ::clock_trim_rewired [$net getName]
+    set input $net
+  } else {
+    lappend ::clock_trim_rewired [$tap_net getName]
+    lassign [nearest_pin $tap_net $x $y] distance px py
+    set input $tap_net
+  }
+  set stages [llength $chain]
+  set span [expr {max(abs($px - $x) + abs($py - $y), 1.0)}]
+  for {set stage $kept} {$stage < $stages} {incr stage} {
+    set master [lindex $chain $stage]
+    set share [expr {min(1.0, $clock_trim_step * ($stages - $stage) / $span)}]
+    set cell [new_cell $master ${name}_$stage [expr {$x + $share * ($px - $x)}] [expr {$y + $share * ($py - $y)}]]
+    set net [new_net ${name}_${stage}_out]
+    [$cell findITerm A] connect $input
+    [$cell findITerm [expr {[string match *_inv_* $master] ? "Y" : "X"}]] connect $net
+    lappend ::clock_trim_rewired [$net getName]
+    set input $net
+  }
+  $iterm connect $input
+  foreach load $riders {
+    $load connect $input
+  }
+}
+
+# Tree stage: a chain in front of every trimmed pin, from the net that the
+# tree builder gave it
+proc insert_trim_chains {partition_chain west_chain} {
+  set ::clock_trim_rewired {}
+  set points {}
+  foreach iterm [partition_clock_pins] {
+    lappend points $iterm $partition_chain
+  }
+  foreach iterm [west_subtree_roots] {
+    lappend points $iterm $west_chain
+  }
+  foreach {iterm chain} $points {
+    drive_through_chain $iterm [$iterm getNet] $chain
+  }
+  set_dont_touch [get_cells -quiet *_clock_trim_*]
+  return [expr {[llength $points] / 2}]
+}
+
+# Chains read back from the database, each with the pin that it drives and
+# the tree net at its input
+proc trim_chains {} {
+  set block [ord::get_db_block]
+  set chains {}
+  foreach head [$block getInsts] {
+    if {![regexp {^(.*_clock_trim)_0$} [$head getName] -> name]} {
+      continue
+    }
+    set chain {}
+    set last ""
+    for {set stage 0} {[set cell [$block findInst ${name}_$stage]] ne "NULL"} {incr stage} {
+      lappend chain [[$cell getMaster] getName]
+      set last $cell
+    }
+    set output [$last findITerm X]
+    if {$output eq "NULL"} {
+      set output [$last findITerm Y]
+    }
+    set pin ""
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal] && [trim_name $load] eq $name} {
+        set pin $load
+      }
+    }
+    if {$pin eq ""} {
+      error "clock trim: chain $name drives no pin of its name"
+    }
+    lappend chains [list $pin [[[$head findITerm A] getNet] getName] $chain {} {}]
+  }
+  return $chains
+}
+
+# One round: every trimmed part off the reference middle by more than the
+# tolerance gets the untried chain whose delay comes nearest, behind the same
+# first cell on the same tree net. Chain delays start from the table and
+# follow what each part measured. Moving a pin to another tree net gave that
+# net a load and a longer route, and moved the top's registers by up to
+# 0.3 ns. In the last round a part goes back to the best chain that it had.
+proc retune_trim_chains {chains_var final report {moves 1}} {
+  upvar $chains_var chains
+  global clock_trim_drivers clock_trim_tolerance
+  set pins {}
+  foreach item $chains {
+    lappend pins [lindex $item 0]
+  }
+  set middle [reference_middle $pins]
+  set moved 0
+  set retuned {}
+  foreach item $chains {
+    lassign $item iterm tap_name chain tried measured
+    set tap_net [[ord::get_db_block] findNet $tap_name]
+    set tap_driver [driver_iterm $tap_net]
+    set tap_arrival [expr {$tap_driver eq "" ? 0.0 : [late_arrival $tap_driver]}]
+    set arrival [late_arrival $iterm]
+    set insertion [insertion_below $iterm]
+    set error [expr {$arrival + $insertion - $middle}]
+    dict set measured $chain [expr {$arrival - $tap_arrival}]
+    dict set tried $chain [expr {abs($error)}]
+    puts $report [format "clock trim: %s by %s from %s, pin %.3f, below it %.3f, middle of the top %.3f, off %+.3f" \
+      [pin_name $iterm] [join $chain +] $tap_name $arrival $insertion $middle $error]
+    if {$moves && abs($error) > $clock_trim_tolerance} {
+      set target [expr {$middle - $insertion - $tap_arrival}]
+      set offsets {}
+      dict for {name delay} $measured {
+        lappend offsets [expr {$delay - [dict get $clock_trim_drivers $name]}]
+      }
+      set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+      set next ""
+      set best 1e9
+      dict for {name delay} $clock_trim_drivers {
+        if {$final} {
+          if {[dict exists $tried $name] && [dict get $tried $name] < $best} {
+            set best [dict get $tried $name]
+            set next $name
+          }
+          continue
+        }
+        if {[dict exists $tried $name] || [chain_polarity $name] || [lindex $name 0] ne [lindex $chain 0]} {
+          continue
+        }
+        set predicted [expr {[dict exists $measured $name] ? [dict get $measured $name] : $delay + $offset}]
+        if {abs($predicted - $target) < $best} {
+          set best [expr {abs($predicted - $target)}]
+          set next $name
+        }
+      }
+      if {$next ne "" && $next ne $chain} {
+        drive_through_chain $iterm $tap_net $next
+        set chain $next
+        incr moved
+      }
+    }
+    lappend retuned [list $iterm $tap_name $chain $tried $measured]
+  }
+  set chains $retuned
+  return $moved
+}
+
+# Room for the chains' pins
+# A new chain is placed among routed nets, and the router reached its pins
+# from the trunk layers only by steps on Metal2 and Metal3, off the trunk
+# rule. The signal nets of the cells beside a chain cell give up their wires,
+# so that the chain is routed ahead of them.
+proc clear_chain_neighbours {margin} {
+  set block [ord::get_db_block]
+  set reach [expr {round($margin * [dbu_per_micron])}]
+  set boxes {}
+  foreach name [lsort -unique $::clock_trim_rewired] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match *_clock_trim_* [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      }
+    }
+  }
+  set cleared 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match *_clock_trim_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+      break
+    }
+  }
+  return $cleared
+}
+
+# New chains take the trunk rule, as the tree stage gave it to the chains
+# that it built.
+proc rule_trim_chains {} {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule clock_trunk]
+  if {$rule eq "NULL"} {
+    error "clock trim: no clock_trunk rule in the database"
+  }
+  foreach inst [$block getInsts] {
+    if {![string match *_clock_trim_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setNonDefaultRule $rule
+      }
+    }
+  }
+}
+
+# Trim on routed wires
+# Each round extracts the layout, changes the chains of the parts that are
+# off, and routes the changed nets anew, the chains and their taps first.
+proc settle_trim_chains {rounds spef report_file} {
+  global clock_trim_clearance
+  unset_dont_touch [get_cells -quiet *_clock_trim_*]
+  set chains [trim_chains]
+  set report [open $report_file w]
+  set moved 0
+  for {set round 0} {$round <= $rounds} {incr round} {
+    write_def [file rootname $spef].def
+    extract_wires [file rootname $spef].def $spef
+    set ::clock_trim_rewired {}
+    set moved [retune_trim_chains chains [expr {$round == $rounds}] $report]
+    if {!$moved} {
+      break
+    }
+    rule_trim_chains
+    detailed_placement
+    global_route -start_incremental
+    foreach name [lsort -unique $::clock_trim_rewired] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "clock trim: [clear_chain_neighbours $clock_trim_clearance] nets beside the new chains unwired"
+    global_route -end_incremental
+    route_clock_trunks
+    detailed_route -verbose 0
+  }
+  if {$moved} {
+    write_def [file rootname $spef].def
+    extract_wires [file rootname $spef].def $spef
+    puts $report "clock trim: as left"
+    retune_trim_chains chains 1 $report 0
+  }
+  close $report
+  set_dont_touch [get_cells -quiet *_clock_trim_*]
+}

@@ -724,8 +724,9 @@ at ``k + 1``.
      - every release flop below
      - 2
    * - West column
-     - ``release_west_q[p]``, beside partition ``p``'s west pins
-     - ``elem_valid_q[p]``, ``elem_sof_q[p]``
+     - ``release_west_q[p]``, beside partition ``p``'s west pins, and
+       ``release_west_q[4]`` beside the sequencer's input copies
+     - ``elem_valid_q[p]``, ``elem_sof_q[p]``; ``seq_valid_q``, ``seq_sof_q``
      - 3
    * - East column and beam input
      - ``release_east_q``
@@ -734,9 +735,8 @@ at ``k + 1``.
      - 3
    * - Top units
      - ``release_units_q``
-     - register block, sample half of the bridge, sequencer and its input
-       copies (``seq_valid_q``, ``seq_sof_q``), beam integrator, reference
-       former, window, reply and init-done registers
+     - register block, sample half of the bridge, sequencer, beam
+       integrator, reference former, window, reply and init-done registers
      - 3
    * - Partitions
      - ``group_rst_q[p]``, then the partition's own ``reset_sync``

@@ -55,11 +55,11 @@ module calib_engine #(
   // take their reset from that flop, so every recovery path stays inside its region. All of them
   // load 1 at the same edge, one after the synchronizer; the partitions retime theirs once more.
   logic       rst_n;
-  logic [3:0] release_west_q;
+  logic [4:0] release_west_q;
   logic       release_east_q;
   logic       release_units_q;
   logic [3:0] group_rst_q;
-  logic [3:0] west_rst_n;
+  logic [4:0] west_rst_n;
   logic       east_rst_n;
   logic       units_rst_n;
   logic [3:0] group_rst_n;
@@ -73,12 +73,12 @@ module calib_engine #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      release_west_q  <= 4'b0000;
+      release_west_q  <= 5'b00000;
       release_east_q  <= 1'b0;
       release_units_q <= 1'b0;
       group_rst_q     <= 4'b0000;
     end else begin
-      release_west_q  <= 4'b1111;
+      release_west_q  <= 5'b11111;
       release_east_q  <= 1'b1;
       release_units_q <= 1'b1;
       group_rst_q     <= 4'b1111;
@@ -86,7 +86,7 @@ module calib_engine #(
   end
 
   // Shift mode keeps every region out of reset whatever the chains shift through these flops.
-  assign west_rst_n  = release_west_q | {4{test_mode}};
+  assign west_rst_n  = release_west_q | {5{test_mode}};
   assign east_rst_n  = release_east_q | test_mode;
   assign units_rst_n = release_units_q | test_mode;
   assign group_rst_n = group_rst_q | {4{test_mode}};
@@ -125,8 +125,8 @@ module calib_engine #(
     end
   end
 
-  always_ff @(posedge clk or negedge units_rst_n) begin
-    if (!units_rst_n) begin
+  always_ff @(posedge clk or negedge west_rst_n[4]) begin
+    if (!west_rst_n[4]) begin
       seq_valid_q <= 1'b0;
       seq_sof_q   <= 1'b0;
     end else begin

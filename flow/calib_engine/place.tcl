@@ -223,6 +223,56 @@ foreach {group patterns pin kind slots} $pinned_groups {
   pin_registers $group $registers [register_targets $group $registers $pin $kind] $slots $x_weight
 }
 
+# Reset release flops
+# Each region's release flop sits among the registers that it resets, so that
+# the recovery paths stay inside the region; its target is their mean place.
+proc load_centroid {inst} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  set nets [list [[$inst findITerm Q] getNet] 0]
+  while {[llength $nets]} {
+    set nets [lassign $nets net depth]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set cell [$iterm getInst]
+      if {[[$cell getMaster] isSequential]} {
+        lassign [inst_center $cell] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      } elseif {$depth < 3} {
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet] [expr {$depth + 1}]
+          }
+        }
+      }
+    }
+  }
+  if {!$count} {
+    error "place: [plain_name $inst] resets no register"
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+foreach {group pattern slots} {
+  release_west release_west_q* west_slots
+  release_east release_east_q* east_slots
+} {
+  set registers [registers_matching [list $pattern]]
+  if {![llength $registers]} {
+    error "place: no register matches $pattern"
+  }
+  set targets {}
+  foreach inst $registers {
+    lappend targets [load_centroid $inst]
+  }
+  pin_registers $group $registers $targets $slots 1.0
+}
+
 set report [open $build_dir/reports/place_pinned.rpt w]
 puts $report [format "%-11s %-44s %9s %9s %9s %9s %8s" group register x y target_x target_y distance]
 foreach item $pinned {

@@ -52,6 +52,7 @@
     "files": [
       "tb/calib_tb_pkg.sv",
       "tb/calib_port_checks.sv",
+      "tb/calib_activity_checks.sv",
       "tb/calib_engine_tb.sv"
     ],
     "inc": [

@@ -662,6 +662,165 @@ no clearing, because the first write of each chip or period overwrites them,
 and a cancelled period is never swept. Scan shift leaves random data in the
 SRAMs, so a sample reset follows any scan test.
 
+Memory and clock-gate activity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The idle limit rests on two rules. An SRAM port is enabled only in a cycle in
+which it is accessed, and a clock gate passes a pulse only in a cycle in which
+a register behind it loads. The tables below give those cycles for every SRAM
+port and every clock gate. In every other cycle the port's enable is low and
+the gated clock is stopped.
+
+Cycles are counted as in *Broadcast and despreading*. ``b`` is a cycle in
+which a word is on the broadcast bus, where the partitions and the reference
+former take it, and ``a`` the cycle in which the same word is at the partition
+pins. Everything behind the partition pins is stated against ``b``, and the
+top's readout, sweep reads and broadcast register against ``a``. ``n`` is a
+cycle in which a sample is valid at a partition's input (``lane_in_valid``),
+and ``T0`` the first reference word of a sweep (see *Sweep schedule*). A gate
+passes a pulse in cycle ``c`` when its enable is high during ``c``, and the
+clock edge that ends ``c`` then reaches its registers. For example, the
+integral word of subband 5 of chip 3 was read from its chip-integral memory in
+``a - 3``. In every partition the correlation memories read the two estimates
+of subband 5 in ``b``, the capture registers at their pins load in ``b + 1``,
+the despreaders in ``b + 2``, and the memories write the sums in ``b + 3``. The
+top reads ``r(5)`` in ``b + 4`` and writes it in ``b + 7``.
+
+At the macro pins, a port in any cycle is idle, reads (``MEN`` and ``REN``
+high) or writes (``MEN`` and ``WEN`` high), and never raises ``REN`` and
+``WEN`` together. Port A of the weight and chip-integral memories only reads,
+and port B of the chip-integral memories only writes. In ``func`` mode the test
+enable of every clock gate is low.
+
+.. list-table:: SRAM ports
+   :header-rows: 1
+
+   * - Port
+     - Enabled in
+   * - Weights of lane ``k``, port A
+     - Every cycle ``n`` after init-done, as a read. The exception is a cycle
+       in which port B writes the address that port A read last and port A
+       skips its read (see *Memories*). Samples before init-done get no read.
+   * - Weights of lane ``k``, port B
+     - Each of the 256 cycles of the unity pass after a reset, as a write. In
+       the sweep, a read in ``R = T0 + 8m + 4 + 2k`` and a write in ``R + 6``,
+       or in ``R + 7`` after a port-A collision. A held lane is read but not
+       written. A window access takes one cycle that the updater leaves free.
+       A window write that port A holds back (see *Memories*) enables nothing
+       in that cycle.
+   * - Correlation memory of lanes ``2j`` and ``2j + 1``
+     - A read in ``b`` for a reference word and for an integral word of chip 1
+       to 31. A write in ``b + 3`` for every integral word. One read for each
+       posted estimate read of the pair's lanes, in a cycle with neither and
+       outside the sweep's hold-off.
+   * - Chip-integral memory, port A
+     - A read in ``t + 1`` for each integrated beam sample that is in the beam
+       register in cycle ``t``, except in the first integrated frame of a chip.
+       A read in ``a - 3`` for each integral word of the chip that the memory
+       holds.
+   * - Chip-integral memory, port B
+     - A write in ``t + 5`` for each integrated beam sample, four cycles after
+       its read where it has one.
+   * - Reference
+     - A read in ``b + 4`` for an integral word of chip 1 to 31, and a write in
+       ``b + 7`` for every integral word. A read in ``a - 3`` for each
+       reference word. One read for each posted reference read, in a cycle
+       with none of these.
+
+The three top memories are clocked through the gates of the beam integrator
+and the reference former, so each of their accesses also lies inside an
+opening of that gate.
+
+.. list-table:: Clock gates of a partition
+   :header-rows: 1
+
+   * - Gate
+     - Passes a pulse in
+   * - ``u_input_gate``
+     - ``n``
+   * - ``g_lane[k].u_corrector.g_stage_gate[s]``, ``s`` = 0 to 3
+     - ``n + 1 + s`` for each sample after init-done, in every lane alike
+   * - ``u_output_gate``
+     - ``n + 5`` for each sample after init-done
+   * - ``u_bcast_in_gate``
+     - ``a``, the cycle in which a word is at the pins
+   * - ``u_bcast_gate``
+     - ``b``
+   * - ``g_capture_gate[j]``
+     - The cycle after each read of correlation memory ``j``
+   * - ``u_despread_gate``
+     - ``b + 2`` for each integral word, the cycle before its correlation
+       write
+   * - ``u_est_gate``
+     - Two cycles after each posted estimate read
+   * - ``g_weight_capture[k]``
+     - The cycle after each port-B read of lane ``k``
+   * - ``u_win_gate``
+     - Two cycles after each window read at port B
+   * - ``u_row_gate``
+     - Cycles with ``code_period_start`` or ``code_sign_load`` at the
+       partition pins
+   * - ``u_updater.u_operand_gate``
+     - ``b + 2``, ``b + 4``, ``b + 6`` and ``b + 8`` for a reference word, the
+       slot starts of lanes 0 to 3. A slot of a lane that the partition does not
+       have passes no pulse.
+   * - Other gates of ``u_updater``
+     - After each slot start, ``u_read_tag_gate`` 2 cycles later, in the cycle
+       of the slot's port-B read, ``u_weight_gate`` 4 cycles later,
+       ``u_write_tag_gate`` and ``u_real_gate`` 6 cycles later and
+       ``u_imaginary_gate`` 7 cycles later
+   * - ``u_updater.u_datapath_gate``
+     - ``b + 1`` to ``b + 16`` for each reference word
+
+.. list-table:: Clock gates of the top
+   :header-rows: 1
+
+   * - Gate
+     - Passes a pulse in
+   * - ``g_west[p].u_west_gate``
+     - Cycles with ``elem_in_valid`` at the port, one cycle before ``n``
+   * - ``g_east[p].u_east_gate``
+     - ``n + 6`` for every sample of partition ``p``
+   * - ``u_beam_gate``
+     - Cycles with ``cal_beam_valid`` at the port
+   * - ``u_bcast_gate``
+     - ``a - 1``, and the cycle before a word that a cancellation drops
+   * - ``u_rows_gate``
+     - The cycle after each register acknowledge, and during a sample reset
+   * - ``u_request_gate``, ``u_reply_gate``
+     - Cycles in which a window or estimate request leaves the register map,
+       and cycles with a window or estimate acknowledge from a partition
+   * - ``u_beam_integrator.u_gate``
+     - Every cycle with an integrated beam sample in the beam register or a
+       readout read issued, and the 7 cycles after the last. Each opening lasts
+       at least 8 cycles.
+   * - ``u_beam_integrator.g_memory[m].u_capture_gate``
+     - The cycle after each port-A read of memory ``m``
+   * - ``u_reference_former.u_gate``
+     - Every cycle in which a chip's broadcast or the sweep is in progress, a
+       word is on the bus, a sweep read is issued or a posted reference read
+       waits, and the 15 cycles after the last. Each opening lasts at least 16
+       cycles.
+   * - ``u_reference_former.u_capture_gate``
+     - The cycle after each reference read
+   * - ``u_reference_former.u_return_gate``
+     - Two cycles after each posted reference read
+   * - Gates of ``u_sequencer``
+     - Those of the counters, copies and readout while their part of the
+       schedule runs (a period, the beam delay, a chip at the beam side, a
+       readout, a pending chip or the sweep), and the stage gate in ``a - 1``.
+       All of them pass pulses during a sample reset.
+   * - Gates of ``u_control_registers``
+     - Cycles of a register access, of a pending window request and of a
+       counter pulse, and during a sample reset
+   * - Gates of ``u_register_bridge``
+     - Cycles in which a request or an acknowledge level is up on their side.
+       ``u_request_gate`` and ``u_capture_gate`` are on ``clk_fabric``.
+
+Where the layout copies a gate in front of an SRAM clock pin, the copy has the
+enable of the gate that it copies. In idle with no register access, no SRAM
+port is enabled and no clock gate passes a pulse.
+
 Clocks, resets and modes
 ------------------------
 

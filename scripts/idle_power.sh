@@ -50,8 +50,9 @@ top=calib_engine
 partition=element_group
 bench=calib_engine_tb
 scope=calib_engine_tb.dut
-bench_files=("$root/tb/calib_tb_pkg.sv" "$root/tb/calib_port_checks.sv" "$root/tb/calib_engine_tb.sv")
-plusargs=(+test=workload +seed="$seed" +period_ns=6.667)
+bench_files=("$root/tb/calib_tb_pkg.sv" "$root/tb/calib_port_checks.sv" "$root/tb/calib_activity_checks.sv"
+  "$root/tb/calib_activity_binds.sv" "$root/tb/calib_engine_tb.sv")
+plusargs=(+test=workload +seed="$seed" +activity +period_ns=6.667)
 top_layout=$build/$top
 partition_layout=$build/$partition
 netlist=${netlist:-$top_layout/final.v}

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Runs the top-level testbench in Verilator, and with --four-state also in the four-state
 # simulator, through its hook in tools/ (BENCH_SIM).
-#   scripts/run_bench.sh [--four-state] [--four-state-only] [--seed N] [--jobs N] [RUN ...]
+#   scripts/run_bench.sh [--four-state] [--four-state-only] [--seed N] [--jobs N] [--rtl DIR] [--work DIR] [RUN ...]
+# --rtl takes the RTL from a scratch copy, for example one with a patch of tests/cases applied.
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -13,21 +14,25 @@ jobs=4
 use_verilator=1
 use_four_state=0
 selected=()
+rtl=rtl
+build=build/tb
 while [ $# -gt 0 ]; do
   case "$1" in
     --four-state) use_four_state=1 ;;
     --four-state-only) use_four_state=1; use_verilator=0 ;;
     --seed) seed="$2"; shift ;;
     --jobs) jobs="$2"; shift ;;
-    -h|--help) sed -n '2,3p' "$0"; exit 0 ;;
+    --rtl) rtl="$2"; shift ;;
+    --work) build="$2"; shift ;;
+    -h|--help) sed -n '2,4p' "$0"; exit 0 ;;
     *) selected+=("$1") ;;
   esac
   shift
 done
 [ ${#selected[@]} -eq 0 ] && selected=("${runs_all[@]}")
 
-build=build/tb
 mkdir -p "$build"
+compgen -G "$rtl/*.sv" > /dev/null || { echo "no RTL in $rtl"; echo "0 passed, 1 failed"; exit 1; }
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
@@ -38,9 +43,11 @@ files=$build/files.f
   echo +incdir+tb
   echo tb/calib_tb_pkg.sv
   echo tb/calib_port_checks.sv
+  echo tb/calib_activity_checks.sv
+  echo tb/calib_activity_binds.sv
   echo tb/calib_engine_tb.sv
   echo tb/calib_rank_probes.sv
-  ls rtl/*.sv
+  ls "$rtl"/*.sv
   for macro in RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
                RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal; do
     echo "$sram/$macro.v"
@@ -50,6 +57,8 @@ files=$build/files.f
 } > "$files"
 
 period=6.667
+# The activity checks are bound in these runs only, and here every wrapper is RTL.
+activity=(+activity +activity_rtl)
 passed=0
 failed=0
 
@@ -80,7 +89,7 @@ if [ $use_verilator -eq 1 ]; then
   for name in "${selected[@]}"; do
     log=$build/verilator_$name.log
     start=$(date +%s.%N)
-    "$build/verilator/calib_engine_tb" +test="$name" +seed="$seed" +period_ns=$period > "$log" 2>&1 || true
+    "$build/verilator/calib_engine_tb" +test="$name" +seed="$seed" "${activity[@]}" +period_ns=$period > "$log" 2>&1 || true
     end=$(date +%s.%N)
     judge "$name" "$log" "$(echo "$end - $start" | bc)" verilator
   done
@@ -91,7 +100,7 @@ if [ $use_four_state -eq 1 ]; then
     log=$build/four_state_$name.log
     start=$(date +%s.%N)
     "${BENCH_SIM:-tools/bench_sim.sh}" "$files" "$seed" "$jobs" \
-      +test="$name" +seed="$seed" +period_ns=$period > "$log" 2>&1 || true
+      +test="$name" +seed="$seed" "${activity[@]}" +period_ns=$period > "$log" 2>&1 || true
     end=$(date +%s.%N)
     judge "$name" "$log" "$(echo "$end - $start" | bc)" four-state
   done

@@ -47,8 +47,8 @@ set sample_clock [at_mean_arrival clk_sample]
 # lockup latches and keep 0.
 set input_min 0.1
 
-# A top register at the partition's edge drives every input and takes every
-# output, and 1.0 ns of each such path lies outside.
+# A top register at the partition's edge drives every other input and takes
+# every output, and 1.0 ns of each such path lies outside.
 
 # Lane streams
 set lane_inputs [get_ports {lane_in_data[*] lane_in_valid lane_in_sof}]
@@ -59,8 +59,13 @@ set_output_delay {*}$sample_clock -max 1.0 $lane_outputs
 set_output_delay {*}$sample_clock -min 0.0 $lane_outputs
 
 # Broadcast
+# Registers at the pins capture the bus. The top drives it from its broadcast
+# registers up the east column, which took up to 4.13 ns past the partition's
+# mean clock arrival in release 1.0 (slow corner, long-life derates), so the
+# outside part is 4.6 ns and leaves the top 0.47 ns of that.
+set broadcast_outside 4.6
 set broadcast_inputs [get_ports {bcast_data[*] bcast_valid bcast_mode bcast_first bcast_subband[*] bcast_chip[*] bcast_preshift[*] bcast_mu[*] bcast_hold[*]}]
-set_input_delay {*}$sample_clock -max 1.0 $broadcast_inputs
+set_input_delay {*}$sample_clock -max $broadcast_outside $broadcast_inputs
 set_input_delay {*}$sample_clock -min $input_min $broadcast_inputs
 
 # Code chips

@@ -47,7 +47,7 @@ set sample_clock [at_mean_arrival clk_sample]
 # lockup latches and keep 0.
 set input_min 0.1
 
-# The partition keeps its functional budget of 1.0 ns outside every port.
+# The partition keeps its functional budgets outside every port.
 
 # Scan chains
 set_input_delay {*}$sample_clock -max 1.0 [get_ports {scan_in[*]}]
@@ -64,8 +64,13 @@ set_output_delay {*}$sample_clock -max 1.0 $lane_outputs
 set_output_delay {*}$sample_clock -min 0.0 $lane_outputs
 
 # Broadcast
+# Registers at the pins capture the bus. The top drives it from its broadcast
+# registers up the east column, which took up to 4.13 ns past the partition's
+# mean clock arrival in release 1.0 (slow corner, long-life derates), so the
+# outside part is 4.6 ns and leaves the top 0.47 ns of that.
+set broadcast_outside 4.6
 set broadcast_inputs [get_ports {bcast_data[*] bcast_valid bcast_mode bcast_first bcast_subband[*] bcast_chip[*] bcast_preshift[*] bcast_mu[*] bcast_hold[*]}]
-set_input_delay {*}$sample_clock -max 1.0 $broadcast_inputs
+set_input_delay {*}$sample_clock -max $broadcast_outside $broadcast_inputs
 set_input_delay {*}$sample_clock -min $input_min $broadcast_inputs
 
 # Code chips

@@ -362,32 +362,52 @@ shift modes are constrained and signed off, and no capture mode is timed.
      - Length (flops)
    * - 0 to 7
      - ``clk_sample``
-     - Entry lockup latch, chain ``c % 2`` of partition ``c / 2`` (954
-       flops in chain 0, 956 in chain 1), exit lockup latch, then a share of
-       the top's sample-domain flops
-     - 1,296 in chain 0, 1,295 in chains 2, 4 and 6, and 1,297 in chains 1,
-       3, 5 and 7, of which 342 (chain 0) or 341 are the top's
+     - Entry lockup latch, chain ``c % 2`` of partition ``c / 2`` (955
+       flops each) ending on the partition's own lockup latch, then a share
+       of the top's sample-domain flops
+     - 1,297 in chain 0 and 1,296 in chains 1 to 7, of which 342 (chain 0)
+       or 341 are the top's
    * - 8, 9
      - ``clk_fabric``
      - The fabric-domain flops of the AHB slave and the bridge, split at
        their median x
      - 72 and 74
 
-The lengths are those of the chain trace of the final layouts in run 025
-(release build). The top's sample-domain flops are cut into eight shares of
-near-equal length along one path, which runs south down the east column, west
-along the south strip and north up the west column. Chain 7 takes the northern
-end of the east column and chain 0 the northern end of the west column. Inside
+The lengths are those of the chain trace of the final layouts. The top's
+sample-domain flops are cut into eight shares of near-equal length along one
+path, which runs south down the east column, west along the south strip and
+north up the west column. Chain 7 takes the northern end of the east column
+and chain 0 the northern end of the west column. Inside
 a partition, chain 0 holds the south half of the band and chain 1 the north
 half, and each leaves the east edge and comes back to it. A synchronizer's
 first stage always comes right before its second stage, so no chain ends on a
 first stage. A lockup latch adds no shift cycle, so a full load or unload takes
 as many shift cycles as the longest chain has flops (1,297).
 
-Both lockup latches of each partition chain are ``sg13g2_dllrq_1`` cells in
-the RTL (``g_scan[c].u_entry_latch`` and ``u_exit_latch``), transparent while
-``clk_sample`` is low. They hold the shifted bit through the high phase, which
-covers the clock skew between the top's and the partition's trees.
+Every partition chain has a lockup latch on each side. Both are
+``sg13g2_dllrq_1`` cells in the RTL, transparent while ``clk_sample`` is low,
+so they hold the shifted bit through the high phase. The entry latch is the
+top's (``g_scan[c].u_entry_latch``) and sits beside the partition's
+``scan_in`` pin. The exit latch is the partition's own
+(``g_chain_end[0]`` and ``[1]``, ``u_lockup``): it ends each of the
+partition's two chains and drives that chain's ``scan_out`` pin, so a bit
+leaves the partition on the falling edge and the top's first flop of the
+chain takes it on the next rising edge. Note that
+whoever strobes a partition's ``scan_out`` alone must do it late in the cycle,
+as the scan flush does, 1 ns before the rising edge.
+
+A lockup latch holds only when it is clocked from the launching side of the
+skew. It closes on the rising edge, and if its clock arrives later than that
+of the flop that feeds it, the new bit passes in the same edge. In release
+1.0 the exit latches sat at the top on the top's tree, later than the
+partitions' last flops, and shift hold failed by up to 0.148 ns at the fast
+corner on 29 endpoints (run 025). The exit latch is therefore in the
+partition, placed beside the chain's last flop, and the clock stage hangs it
+on that flop's own leaf net. Its hold margin is then the flop's clock to
+output, and the half period that the latch adds covers the skew across the
+hierarchy at the top's first flop. No hold buffer stands in for the clocking.
+The chain trace of the layout flow fails a latch that a flop feeds but that
+sits on another leaf, and a partition chain that does not end on a latch.
 
 Hand-off views
 --------------

@@ -112,7 +112,7 @@ reason = "held inactive by case analysis while the chains shift"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added by the layout flow after synthesis, which stitches the top's flops from each partition's exit lockup latch (in the RTL) to scan_out"
+reason = "scan flops and chains are added by the layout flow after synthesis, which stitches the top's flops from each partition's scan_out, driven by the partition's own lockup latch, to scan_out"
 
 [power]
 workload = "test=workload,seed=1"
@@ -121,8 +121,8 @@ to_ns = "busy_end_ns"
 
 [[allow]]
 what = "latch"
-names = ["g_scan*.u_entry_latch.u_cell", "g_scan*.u_exit_latch.u_cell"]
-reason = "lockup latches where a scan chain enters or leaves a partition, because the skew across the hierarchy exceeds a direct shift path's hold"
+names = ["g_scan*.u_entry_latch.u_cell"]
+reason = "lockup latches where a scan chain enters a partition, because the skew across the hierarchy exceeds a direct shift path's hold (the partition's own latch ends the chain where it leaves)"
 
 [[allow]]
 what = "unread_input"

@@ -26,6 +26,14 @@ output_ns = [0.0, 1.0]
 driver = "sg13g2_buf_2"
 load_ff = 15
 
+# The broadcast bus comes from the top's broadcast registers up the east
+# column to registers at the partition's pins, and 4.6 ns of it lies outside.
+[[timing.port]]
+name = "bcast_*"
+input_ns = [0.1, 4.6]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
 [decks]
 # Over 10,000 cells the extra rules are left out at a release too.
 extra_rules = false
@@ -44,7 +52,12 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted by the layout flow after synthesis"
+reason = "scan flops and chains are inserted by the layout flow after synthesis, which ties each chain's last flop to the lockup latch (in the RTL) that drives scan_out"
+
+[[allow]]
+what = "latch"
+names = ["g_chain_end*.u_lockup.u_cell"]
+reason = "lockup latch at the end of each scan chain, clocked from the leaf of the chain's last flop, because the skew across the hierarchy exceeds a direct shift path's hold at the top's first flop"
 
 [power]
 workload = "test=workload,seed=1"

@@ -122,13 +122,16 @@ place_pin_groups bottom [expr {($core_x0 + $core_x1) / 2.0 - 40}] [expr {($core_
 # The port is drawn on Metal4 at the trunk rule's width, so that the trunk
 # starts at full width. It sits at the west end of the east column's foot,
 # nearest the far registers of the strip, and is placed ahead of the other
-# pins, which then keep off its tracks.
+# pins, which then keep off its tracks. It is 1.26 um long, because the
+# router narrows the first 0.96 um of the trunk past its way into the pin,
+# which it takes on the last Metal5 track inside: on a 1.0 um pin that piece
+# ended 0.80 um beyond the pin.
 set rule_file [open [file join [file dirname $::env(SDC_FILE)] clock_trunk_ndr.tcl]]
 regexp -line {^create_ndr -name clock_trunk -width \{([^\}]*)\}} [read $rule_file] -> trunk_widths
 close $rule_file
 set clock_port_x [expr {round(($partition_x1 + 10) / $track_pitch_x) * $track_pitch_x}]
 place_pin -pin_name clk_sample -layer Metal4 -location [list $clock_port_x 0] \
-  -pin_size [list [dict get $trunk_widths Metal4] 1.0] -force_to_die_boundary
+  -pin_size [list [dict get $trunk_widths Metal4] 1.26] -force_to_die_boundary
 
 place_pin_groups bottom [expr {$partition_x1 + 10}] [expr {$core_x1 - 10}] {
   {rst_sample_n}

@@ -11,7 +11,11 @@ proc add_diode {net x y} {
   global diode_master diodes
   set diode [odb::dbInst_create [ord::get_db_block] $diode_master partition_diode_$diodes]
   place_new_cell $diode $x $y
+  # The scan and test enable trees are held, and a held net takes no new pin.
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $held
   incr diodes
 }
 

@@ -37,17 +37,18 @@ set path [concat [serpentine_bands $east $scan_column_width 0] \
 set shares [cut_segments [pair_synchronizers $path] 8]
 
 # Partition chains
-# The RTL holds a lockup latch on each side of every partition chain
-# (g_scan[c].u_entry_latch and u_exit_latch) and leaves the exit latch's
-# output open. Both latches go beside their partition pins, and the share of
-# the top's flops is stitched from the exit latch to scan_out[c].
+# The RTL holds a lockup latch before every partition chain
+# (g_scan[c].u_entry_latch), which goes beside its partition pin. The
+# partition ends the chain on its own lockup latch, so the share of the top's
+# flops is stitched from the partition's scan output to scan_out[c].
 set report [open $build_dir/reports/scan_chains.rpt w]
 for {set chain 0} {$chain < 8} {incr chain} {
   place_at_partition [rtl_lockup_latch "g_scan\\\[$chain\\\].u_entry_latch.u_cell"] Q
-  set latched [place_at_partition [rtl_lockup_latch "g_scan\\\[$chain\\\].u_exit_latch.u_cell"] D]
+  set group [lindex $partitions [expr {$chain / 2}]]
+  set partition_out [partition_pin_net $group "scan_out\[[expr {$chain % 2}]\]"]
 
   set share [lindex $shares [expr {7 - $chain}]]
-  set last [chain_flops $latched $share]
+  set last [chain_flops $partition_out $share]
   drive_scan_out "scan_out\[$chain\]" $last
   report_chain $report $chain $share
 }

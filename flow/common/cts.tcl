@@ -37,6 +37,8 @@ set detached [detach_sram_clocks]
 set_max_transition -clock_path $cts_slew_target [all_clocks]
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -apply_ndr none
+align_clock_roots
+hang_lockup_latches
 if {$level in $clock_trim_levels} {
   puts "cts: [insert_trim_chains $clock_trim_partition_chain $clock_trim_west_chain] pins behind trim chains"
 }
@@ -66,6 +68,7 @@ estimate_parasitics -placement
 set hung [hang_sram_clocks $detached]
 settle_sram_clocks hung $sram_clock_rounds
 report_sram_clocks $build_dir/reports/cts_sram_clock_tree.rpt
+source $flow_dir/common/test_enable_tree.tcl
 
 # Timing repair
 estimate_parasitics -placement

@@ -86,7 +86,7 @@ proc eco_round {round} {
   puts "eco: round $round, $touched nets changed"
 
   repair_antennas $antenna_cell -ratio_margin $antenna_margin
-  detailed_route -output_drc $build_dir/reports/eco_drc_$round.rpt -droute_time_limit $route_time_limit -verbose 1
+  detailed_route_around_trunks -output_drc $build_dir/reports/eco_drc_$round.rpt -droute_time_limit $route_time_limit -verbose 1
 
   filler_placement $fill_cells
   global_connect

@@ -30,6 +30,58 @@ hold_synchronizer_nets 1
 global_placement -timing_driven -routability_driven -density $place_density
 hold_synchronizer_nets 0
 
+# Cells at the pins
+# A register or gate whose input comes straight from a port is moved in line
+# with that port's pin, just inside the core, and the legalizer then gives it
+# the nearest free site. The placer had put the partition's broadcast input
+# registers next to their loads, up to 1.5 mm from the pins.
+proc move_beside_pins {patterns inset} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    set wanted 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set wanted 1
+        break
+      }
+    }
+    if {!$wanted} {
+      continue
+    }
+    set pin ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+        set pin [lindex [[$iterm getNet] getBTerms] 0]
+        break
+      }
+    }
+    if {$pin eq ""} {
+      error "place: $name has no input straight from a port"
+    }
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {max([$core xMin] + round($inset * $dbu), min($x, [$core xMax] - round($inset * $dbu) - $width))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  if {!$moved} {
+    error "place: no cell matches $patterns"
+  }
+  puts "place: $moved cells moved beside their pins"
+}
+
+if {[info exists pin_cell_patterns($level)]} {
+  move_beside_pins $pin_cell_patterns($level) $pin_cell_inset
+}
+
 # Scan chains
 source $flow_dir/common/scan_stitch.tcl
 source $flow_dir/$level/scan_chains.tcl
@@ -101,6 +153,7 @@ repair_timing -setup -skip_pin_swap
 repair_all_nets slow
 detailed_placement
 check_placement -verbose
+source $flow_dir/common/test_enable_tree.tcl
 
 global_connect
 foreach net {VDD VSS} {

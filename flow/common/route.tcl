@@ -38,9 +38,9 @@ save_stage grt
 
 # Detailed route
 # The trunks go first, alone on their own layers, so that each pin is
-# reached by a via stack.
+# reached by a via stack, and keep their wires while the rest is routed.
 route_clock_trunks
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+detailed_route_around_trunks -output_drc $build_dir/reports/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 
 # Memory clocks on extracted wires
 # Routing moved the advance by up to 0.08 ns in the partition and 0.17 ns at

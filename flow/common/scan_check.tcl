@@ -3,7 +3,10 @@
 # lockup latches and partition chains to its scan_out port, through any
 # buffers and inverter pairs that the repairs put in. A net on the way must
 # reach exactly one next element of the chain, and a partition chain must have
-# a lockup latch right before and right after it.
+# a lockup latch right before and right after it. The latch after it is the
+# partition's own, which ends each of its chains, so the top takes it from
+# the partition's timing view. A latch that a flop feeds must be clocked from
+# that flop's leaf once the tree is built, and from the same clock before.
 
 # Chain elements that a net reaches, directly or through buffer and
 # inverter trees, each with the parity of the inverters on the way
@@ -50,7 +53,53 @@ proc chain_successors {net {inverted 0}} {
   return $next
 }
 
+# A partition pin that a latch drives changes on the falling clock edge
+# alone, which is what its timing view says.
+proc latched_partition_pin {pin} {
+  global partition_dir partition_master latched_pins
+  if {![info exists latched_pins]} {
+    set latched_pins {}
+    set view $partition_dir/${partition_master}_slow.lib
+    if {![file readable $view]} {
+      error "scan: cannot read the partition's timing view $view"
+    }
+    set channel [open $view]
+    set text [read $channel]
+    close $channel
+    foreach {match name} [regexp -all -inline {pin\s*\(\s*"?(scan_out\[[0-9]+\])"?\s*\)\s*\{} $text] {
+      set start [string first $match $text]
+      set depth 0
+      set end $start
+      for {set index [string first "\{" $text $start]} {$index < [string length $text]} {incr index} {
+        set char [string index $text $index]
+        if {$char eq "\{"} {
+          incr depth
+        } elseif {$char eq "\}"} {
+          incr depth -1
+          if {$depth == 0} {
+            set end $index
+            break
+          }
+        }
+      }
+      set kinds [lsort -unique [regexp -all -inline {timing_type\s*:\s*\w+} [string range $text $start $end]]]
+      dict set latched_pins $name [expr {[llength $kinds] == 1 && [string match {*falling_edge} [lindex $kinds 0]]}]
+    }
+  }
+  return [expr {[dict exists $latched_pins $pin] && [dict get $latched_pins $pin]}]
+}
+
+proc clocked_from_leaf {latch flop} {
+  set latch_clock [[$latch findITerm GATE_N] getNet]
+  set flop_clock [[$flop findITerm CLK] getNet]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    return [expr {$latch_clock eq $flop_clock}]
+  }
+  return [expr {[clock_root [$latch findITerm GATE_N]] eq [clock_root [$flop findITerm CLK]]}]
+}
+
 proc check_scan_chains {report_file} {
+  global level partition_master
   set block [ord::get_db_block]
   set channel [open $report_file w]
   set faults 0
@@ -83,8 +132,18 @@ proc check_scan_chains {report_file} {
         incr faults
         break
       }
-      if {$previous eq "partition" && $kind ne "latch"} {
-        puts $channel "FAIL $port: no lockup latch after the partition chain"
+      if {$previous eq "partition" && $kind ne "latch" && ![latched_partition_pin $partition_pin]} {
+        puts $channel "FAIL $port: no lockup latch after the partition chain, and $partition_pin is not launched by one"
+        incr faults
+        break
+      }
+      if {$previous eq "flop" && $kind eq "latch" && ![clocked_from_leaf $element $last]} {
+        puts $channel "FAIL $port: lockup latch [$element getName] is clocked from [[[$element findITerm GATE_N] getNet] getName], not from the leaf of [$last getName]"
+        incr faults
+        break
+      }
+      if {$kind eq "port" && $level eq $partition_master && $previous ne "latch"} {
+        puts $channel "FAIL $port: the chain does not end on a lockup latch"
         incr faults
         break
       }
@@ -114,6 +173,7 @@ proc check_scan_chains {report_file} {
         }
         partition {
           incr partitions
+          set partition_pin $pin
         }
       }
       set net [[$element findITerm $pin] getNet]

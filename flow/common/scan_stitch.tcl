@@ -425,6 +425,88 @@ proc place_at_partition {latch pin_name} {
   return $far
 }
 
+# Chain-end lockup latch of a partition
+# The RTL ties the latch's data input low. The tie goes, the chain's last flop
+# drives the latch, and the latch goes beside that flop, where the clock stage
+# hangs it on the flop's own leaf.
+proc end_on_lockup_latch {latch last_flop} {
+  set data [$latch findITerm D]
+  set tie_net [$data getNet]
+  $data disconnect
+  if {$tie_net ne "NULL"} {
+    set tie [driver_iterm $tie_net]
+    if {$tie ne ""} {
+      drop_unloaded [$tie getInst]
+    } elseif {![llength [$tie_net getITerms]] && ![llength [$tie_net getBTerms]]} {
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  $data connect [[$last_flop findITerm Q] getNet]
+  lassign [inst_center $last_flop] x y
+  place_new_cell $latch [expr {$x + 4}] $y
+
+  set reset [[$latch findITerm RESET_B] getNet]
+  set tie [driver_iterm $reset]
+  if {$tie ne "" && [llength [$reset getITerms]] == 2} {
+    place_new_cell [$tie getInst] [expr {$x + 4}] $y
+  }
+}
+
+# Net on a partition's pin, made if the pin has none
+proc partition_pin_net {inst pin_name} {
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    error "scan: [$inst getName] has no pin $pin_name"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [new_net [string map {\\ "" [ _ ] "" . _} [$inst getName]_$pin_name]]
+    $iterm connect $net
+  } elseif {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+    error "scan: [$inst getName]/$pin_name already drives [$net getName]"
+  }
+  return $net
+}
+
+# Lockup latch clocks
+# A lockup latch holds only when it closes no later than the flop that feeds
+# it launches. On a leaf of its own the latch was clocked later than its flop,
+# took the new value on the same edge and missed hold in shift. Once the tree
+# is built, every latch that a scan flop feeds is hung on that flop's leaf
+# net. Its D input then meets hold by the flop's clock to output.
+proc hang_lockup_latches {} {
+  global scan_twin lockup_master
+  set scan_masters {}
+  foreach plain [array names scan_twin] {
+    lappend scan_masters $scan_twin($plain)
+  }
+  set moved 0
+  foreach latch [instances_of $lockup_master] {
+    set data_net [[$latch findITerm D] getNet]
+    if {$data_net eq "NULL"} {
+      continue
+    }
+    set driver [driver_iterm $data_net]
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $scan_masters} {
+      continue
+    }
+    set leaf [[[$driver getInst] findITerm CLK] getNet]
+    set clock_pin [$latch findITerm GATE_N]
+    set old [$clock_pin getNet]
+    if {$old ne $leaf} {
+      $clock_pin disconnect
+      $clock_pin connect $leaf
+      set old_driver [driver_iterm $old]
+      if {$old_driver ne ""} {
+        drop_unloaded [$old_driver getInst]
+      }
+      incr moved
+    }
+    puts "scan: [$latch getName] clocked from [$leaf getName], the leaf of [[$driver getInst] getName]"
+  }
+  return $moved
+}
+
 # Removes a driver whose output has nothing left to drive, and any tie cell
 # that then drives nothing
 proc drop_unloaded {inst} {

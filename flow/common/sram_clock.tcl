@@ -224,6 +224,24 @@ proc sram_driver_name {iterm} {
   return [string map {[ _ ] "" . _ \\ "" / _} [pin_name $iterm]]_sram_clock
 }
 
+# The test enable trees are held from the repairs, and the database refuses
+# to join or leave a held net, so the hold is lifted while a copy of a clock
+# gate joins its test enable or is removed.
+proc with_nets_free {inst script} {
+  set held {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held $net
+    }
+  }
+  uplevel 1 $script
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+}
+
 # Drives a memory clock pin from a tap through a chain of buffers or
 # inverters. The chain starts near the tap's nearest pin, so that the tree
 # net gains little wire, and steps towards the memory.
@@ -257,7 +275,7 @@ proc drive_sram_clock {iterm tap} {
         lappend old_nets [[$old_iterm getNet] getName]
       }
     }
-    odb::dbInst_destroy $old
+    with_nets_free $old {odb::dbInst_destroy $old}
   }
   $iterm disconnect
   foreach old_name $old_nets {
@@ -280,7 +298,11 @@ proc drive_sram_clock {iterm tap} {
       lassign $::sram_clock_gate($name) gate_master gate_net test_net
       set cell [new_cell $gate_master ${name}_$stage $cell_x $cell_y]
       [$cell findITerm GATE] connect [[ord::get_db_block] findNet $gate_net]
-      [$cell findITerm SCE] connect [[ord::get_db_block] findNet $test_net]
+      set test [[ord::get_db_block] findNet $test_net]
+      set held [$test isDoNotTouch]
+      $test setDoNotTouch 0
+      [$cell findITerm SCE] connect $test
+      $test setDoNotTouch $held
       [$cell findITerm CLK] connect $input
       [$cell findITerm GCLK] connect $net
     } else {
@@ -515,7 +537,7 @@ proc report_sram_clocks {file} {
 # Memory clocks on routed wires
 # The chains are read back from the database, timed on extracted wires and
 # retuned. Tap nets that gain or lose a pin give up their wires, and the
-# router takes them and the new chain nets anew.
+# router takes them, trunk nets first, and the new chain nets anew.
 proc routed_sram_clocks {} {
   set block [ord::get_db_block]
   set hung {}
@@ -574,8 +596,7 @@ proc settle_routed_sram_clocks {rounds spef} {
       }
     }
     global_route -end_incremental
-    route_clock_trunks
-    detailed_route -verbose 0
+    detailed_route_around_trunks -verbose 0
   }
   set_dont_touch [get_cells *_sram_clock_*]
 }
@@ -588,21 +609,303 @@ proc settle_routed_sram_clocks {rounds spef} {
 # meanwhile, which the router leaves alone. Among routed nets a pin may have
 # no way in from the trunk layers, and the trunk nets are then left to the
 # next detailed route with the others.
-proc route_clock_trunks {} {
-  global clock_trunk_layers min_signal_layer max_signal_layer
+#
+# Along a memory's edge the router cannot keep the rule's spacing to the
+# memory's pins, nor to the pins of the capture flops in the row beside
+# them, and it narrowed the trunk there to the default width (a 0.07 um
+# piece in the partition, 525 um at the top). The trunk layers are closed
+# along each memory while the trunks are routed: over the halo on its sides,
+# and in a band beyond its upper and lower edges. Which band width leaves no
+# such piece differs from layout to layout: on one top 4, 6 and 7 um did and
+# 5 um did not, on two other tops and three partitions 5 um did, 3 um left
+# the top's trunk running just outside the band and 8 um cut trunk pins off
+# their layers. The trunks are therefore routed with each width of
+# trunk_keep_outs in turn, and the first that leaves no piece off the rule is
+# kept, or else the one that leaves the fewest.
+set trunk_keep_outs {5.0 4.0 6.0 7.0}
+# Metal off the rule within this distance (um) of a pin of its net belongs
+# to the via stack down to the pin, as the specification defines a trunk
+# segment.
+set trunk_stack_reach 0.7
+
+proc memory_keep_outs {across} {
+  global sram_masters macro_halo_side
+  set dbu [dbu_per_micron]
+  set across [expr {round($across * $dbu)}]
+  set along [expr {round($macro_halo_side * $dbu)}]
+  set bands {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    lappend bands [list $x0 $y1 $x1 [expr {$y1 + $across}]] [list $x0 [expr {$y0 - $across}] $x1 $y0] \
+      [list [expr {$x0 - $along}] $y0 $x0 $y1] [list $x1 $y0 [expr {$x1 + $along}] $y1]
+  }
+  return $bands
+}
+
+# Pieces of a trunk net's wire that are narrowed or off the trunk layers,
+# farther from its pins than a via stack reaches, as {x0 y0 x1 y1}
+proc trunk_pieces_off_rule {net} {
+  global clock_trunk_layers trunk_stack_reach
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set tech [ord::get_db_tech]
+  set dbu [dbu_per_micron]
+  lassign [split $clock_trunk_layers -] low high
+  set low_level [[$tech findLayer $low] getRoutingLevel]
+  set high_level [[$tech findLayer $high] getRoutingLevel]
+  set rule [[$net getNonDefaultRule] getLayerRule [$tech findLayer $low]]
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set reach [expr {$trunk_stack_reach * $dbu}]
+  set pieces {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer NULL
+  set ruled 0
+  set previous ""
+  while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$code in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+      set ruled 0
+      set previous ""
+    } elseif {$code == $odb::dbWireDecoder_RULE} {
+      set ruled 1
+    } elseif {$code in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set layer [$decoder getLayer]
+      set previous ""
+    } elseif {$code in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [$decoder getPoint]
+      if {$previous ne "" && $point ne $previous} {
+        set level [$layer getRoutingLevel]
+        if {!$ruled || $level < $low_level || $level > $high_level} {
+          set far 0
+          foreach end [list $previous $point] {
+            lassign $end x y
+            set nearest 1e12
+            foreach box $boxes {
+              lassign $box bx0 by0 bx1 by1
+              set nearest [expr {min($nearest, max(0, $bx0 - $x, $x - $bx1) + max(0, $by0 - $y, $y - $by1))}]
+            }
+            set far [expr {$far || $nearest > $reach}]
+          }
+          if {$far} {
+            lassign $previous x0 y0
+            lassign $point x1 y1
+            lappend pieces [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+          }
+        }
+      }
+      set previous $point
+    }
+  }
+  return $pieces
+}
+
+# Only trunk nets without wires are routed, so that a later call for a few
+# nets leaves the trunks that are already in place as they are.
+proc route_open_trunks {open across} {
+  global clock_trunk_layers
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  lassign [split $clock_trunk_layers -] low high
+  set keep_outs {}
+  foreach box [memory_keep_outs $across] {
+    foreach name [list $low $high] {
+      lappend keep_outs [odb::dbObstruction_create $block [$tech findLayer $name] {*}$box]
+    }
+  }
   set held {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getNonDefaultRule] eq "NULL"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [lsearch -exact $open $net] < 0} {
       $net setSpecial
       lappend held $net
     }
   }
-  lassign [split $clock_trunk_layers -] low high
-  if {[catch {detailed_route -bottom_routing_layer $low -top_routing_layer $high -verbose 0} message]} {
-    puts "clock trunks: left to the full route, $message"
-  }
+  set status [catch {detailed_route -bottom_routing_layer $low -top_routing_layer $high -verbose 0} message]
   foreach net $held {
     $net clearSpecial
   }
+  foreach keep_out $keep_outs {
+    odb::dbObstruction_destroy $keep_out
+  }
+  if {$status} {
+    error $message
+  }
+  set pieces 0
+  foreach net $open {
+    incr pieces [llength [trunk_pieces_off_rule $net]]
+  }
+  return $pieces
+}
+
+proc unwire_nets {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+proc route_clock_trunks {} {
+  global clock_trunk_layers min_signal_layer max_signal_layer trunk_keep_outs
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL" && [$net getWire] eq "NULL"} {
+      lappend open $net
+    }
+  }
+  set best ""
+  set tried {}
+  foreach across $trunk_keep_outs {
+    unwire_nets $open
+    if {[catch {route_open_trunks $open $across} pieces]} {
+      puts "clock trunks: left to the full route, $pieces"
+      set best ""
+      break
+    }
+    lappend tried "$across um: $pieces"
+    if {$best eq "" || $pieces < [lindex $best 1]} {
+      set best [list $across $pieces]
+    }
+    if {!$pieces} {
+      break
+    }
+  }
+  if {$best ne "" && [lindex $best 0] != $across} {
+    unwire_nets $open
+    route_open_trunks $open [lindex $best 0]
+  }
+  puts "clock trunks: [llength $open] trunk nets routed alone; pieces off the rule with a band of [join $tried {, }]"
   set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_trunk_layers
+}
+
+# Detailed route around the trunks
+# The router loads the wires already in the design and moves them to make
+# way, and a later route took parts of the trunks again on Metal2 and Metal3.
+# Every trunk net that has lost its wires is routed alone first, and the
+# routed trunk nets are then held as special nets, whose wires the router
+# keeps as they are and routes around.
+proc detailed_route_around_trunks {args} {
+  set block [ord::get_db_block]
+  set trunks {}
+  set open 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial]} {
+      lappend trunks $net
+      if {[$net getWire] eq "NULL"} {
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    route_clock_trunks
+  }
+  set held {}
+  foreach net $trunks {
+    if {[$net getWire] ne "NULL"} {
+      $net setSpecial
+      lappend held $net
+    }
+  }
+  puts "clock trunks: $open of [llength $trunks] trunk nets routed alone first, [llength $held] held"
+  set status [catch {detailed_route {*}$args} message]
+  foreach net $held {
+    $net clearSpecial
+  }
+  if {$status} {
+    error $message
+  }
+}
+
+# Clock roots
+# A trunk that left its port across the pin's layer (on Metal4 from the
+# partition's Metal5 pin) was narrowed by the router for about a micron past
+# the pin, and for 155 um where it then ran along the pins at the
+# partition's edge. The buffer that a clock port drives is therefore placed
+# in line with the pin, just inside the core, and kept from the repairs, so
+# that the trunk leaves the pin on the pin's own layer and its narrowed start
+# lies within the pin.
+proc align_clock_roots {} {
+  global track_pitch_x
+  set block [ord::get_db_block]
+  set dbu [dbu_per_micron]
+  set core [$block getCoreArea]
+  set gap [expr {round(10 * $track_pitch_x * $dbu)}]
+  set ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend ports [get_full_name $source]
+    }
+  }
+  foreach port [lsort -unique $ports] {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set root [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}]
+    set cell [expr {$root eq "" ? "" : [lindex [get_lib_cells -quiet */[[$root getMaster] getName]] 0]}]
+    if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+      puts "clock roots: $port drives no single buffer, left as placed"
+      continue
+    }
+    set input [lindex $loads 0]
+    set width [[$root getMaster] getWidth]
+    set height [[$root getMaster] getHeight]
+    set pin_box [$bterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+    # A pin on the east or west edge gets the cell in its row, one on the
+    # south or north edge in the row at that edge, with the cell's input on
+    # the pin's line.
+    if {$pin_x <= [$core xMin] || $pin_x >= [$core xMax]} {
+      set x [expr {$pin_x <= [$core xMin] ? [$core xMin] + $gap : [$core xMax] - $gap - $width}]
+      set y $pin_y
+    } else {
+      $root setLocation 0 0
+      set input_box [$input getBBox]
+      set x [expr {$pin_x - ([$input_box xMin] + [$input_box xMax]) / 2}]
+      set y [expr {$pin_y <= [$core yMin] ? [$core yMin] : [$core yMax] - 1}]
+    }
+    set placed 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] <= $y && $y < [$box yMax] && [$box xMin] <= $x && $x + $width <= [$box xMax]} {
+        set site [[$row getSite] getWidth]
+        set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+        $root setLocation $x [$box yMin]
+        $root setOrient [$row getOrient]
+        $root setDoNotTouch 1
+        set placed 1
+        puts [format "clock roots: %s drives %s, placed at (%.2f %.2f) in line with the pin" $port [$root getName] \
+          [expr {$x / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        break
+      }
+    }
+    if {!$placed} {
+      error "clock roots: no row beside $port for [$root getName]"
+    }
+  }
 }

@@ -266,7 +266,7 @@ set extraction_rules $platform_dir/IHP_rcx_patterns.rules
 # Cells at the pins
 # The partition's broadcast input registers, and the clock gate whose enable
 # comes straight from bcast_valid, sit in line with their pins.
-array set pin_cell_patterns {
-  element_group {bcast_in_*_q* code_sign_load_q* u_bcast_in_gate.*}
+array set pin_cell_ports {
+  element_group {bcast_* code_sign_load}
 }
 set pin_cell_inset 8.0

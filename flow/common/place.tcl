@@ -31,55 +31,68 @@ global_placement -timing_driven -routability_driven -density $place_density
 hold_synchronizer_nets 0
 
 # Cells at the pins
-# A register or gate whose input comes straight from a port is moved in line
-# with that port's pin, just inside the core, and the legalizer then gives it
-# the nearest free site. The placer had put the partition's broadcast input
-# registers next to their loads, up to 1.5 mm from the pins.
-proc move_beside_pins {patterns inset} {
+# The registers and clock gates that an input port feeds, straight or through
+# buffers, are moved in line with that port's pin, just inside the core, and
+# the legalizer then gives each the nearest free site. The placer had put the
+# partition's broadcast input registers next to their loads, up to 1.5 mm
+# from the pins.
+proc cells_behind_port {net {depth 0}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [string match *lgcp* [$master getName]]} {
+      lappend found $inst
+    } elseif {$depth < 4 && [string match sg13g2_buf_* [$master getName]]} {
+      set output [$inst findITerm X]
+      if {[$output getNet] ne "NULL"} {
+        lappend found {*}[cells_behind_port [$output getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+proc move_beside_pins {ports inset} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set moved 0
-  foreach inst [$block getInsts] {
-    set name [string map {\\ ""} [$inst getName]]
+  foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
     set wanted 0
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
+    foreach pattern $ports {
+      if {[string match $pattern $port]} {
         set wanted 1
         break
       }
     }
-    if {!$wanted} {
+    if {!$wanted || [$bterm getNet] eq "NULL"} {
       continue
     }
-    set pin ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
-        set pin [lindex [[$iterm getNet] getBTerms] 0]
-        break
-      }
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach inst [cells_behind_port [$bterm getNet]] {
+      set master [$inst getMaster]
+      set x [expr {max([$core xMin] + round($inset * $dbu), min($pin_x, [$core xMax] - round($inset * $dbu) - [$master getWidth]))}]
+      set y [expr {max([$core yMin], min($pin_y, [$core yMax] - [$master getHeight]))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr moved
     }
-    if {$pin eq ""} {
-      error "place: $name has no input straight from a port"
-    }
-    set box [$pin getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set width [[$inst getMaster] getWidth]
-    set x [expr {max([$core xMin] + round($inset * $dbu), min($x, [$core xMax] - round($inset * $dbu) - $width))}]
-    set y [expr {max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight]))}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr moved
   }
   if {!$moved} {
-    error "place: no cell matches $patterns"
+    error "place: no register or clock gate behind the ports $ports"
   }
   puts "place: $moved cells moved beside their pins"
 }
 
-if {[info exists pin_cell_patterns($level)]} {
-  move_beside_pins $pin_cell_patterns($level) $pin_cell_inset
+if {[info exists pin_cell_ports($level)]} {
+  move_beside_pins $pin_cell_ports($level) $pin_cell_inset
 }
 
 # Scan chains

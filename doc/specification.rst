@@ -274,11 +274,13 @@ broadcast registers at the foot of the east column to each partition, about
 depends on that wire. The fields that matter only with a word (all but
 ``bcast_valid`` and ``bcast_chip``) are clocked only in cycles with
 ``bcast_valid`` at the pin, through a clock gate beside the pins, so that they
-take no clock in idle. Two clock-gate enables in a partition come straight
-from pins: that gate's, from ``bcast_valid``, and the code rows' gate, from
-``code_period_start``. Both gates are placed beside the pins, and each of the
-two pins has an input budget of its own (see *Budgets*), because a gate takes
-its enable ahead of the flops that it clocks.
+take no clock in idle. Two clock-gate enables in a partition come from pins
+without a register: that gate's, from ``bcast_valid``, and the code rows'
+gate, from ``code_period_start`` (with the registered ``code_sign_load``). The
+word fields' gate is placed in line with its pin. A gate takes its enable
+ahead of the flops that it clocks, so both pins are covered by the
+partition's input budgets (see *Budgets*) and by the top's timing through the
+partition's views.
 
 A word is *on the bus* in the cycle in which it is in the broadcast input
 registers, one cycle after it was at the partition pins. Cycle numbers from
@@ -994,6 +996,31 @@ Lanes 0 and 2 sit at the west end under their weight memories, lanes 1 and 3
 at the east end, and the despreaders and the updater in the middle between the
 correlation memories. Every top-facing pin of a partition is on its east edge.
 
+Registers at the level's edges are placed by query, before global placement,
+at sites that follow from the data flow, and they stay there. Left to the
+placer they moved with every small change of the netlist, and the broadcast
+paths swung from 0 to -0.76 ns with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Site
+   * - West input registers and the sequencer's input copies
+     - West column, at the height of the partition pin or port they serve
+   * - East output registers, beam input registers
+     - Register side of the east column, at the height of their pins
+   * - Injection registers
+     - Top rows of the east column, under their north port
+   * - Broadcast sources (the sequencer's ``bcast_*`` registers and
+       ``bcast_data_q``) and the window reply registers
+     - A block two registers wide at the foot of the east column's bus lane,
+       in the order of the partition pins they serve
+   * - West and east release flops
+     - Among the registers that each resets
+   * - A partition's broadcast input registers and the word fields' gate
+     - In line with their pins, moved there after global placement
+
 Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5
 and TopMetal1, with Metal5 straps over the SRAMs' Metal4 supply pins. The top
 routes signals on Metal1 to Metal5 and adds TopMetal2 straps for supply. The
@@ -1019,7 +1046,23 @@ via stack down to a cell pin, which counts its vias and the short steps of
 metal between them that stay within 0.7 um of the pin. The router takes such
 a step where a pin's access point is off the trunk track, and it narrows the
 wire over the pin. The trunks are routed alone on their own layers before all
-other nets, so that the router reaches their pins by via stacks.
+other nets, so that the router reaches their pins by via stacks, and they keep
+their wires, as special nets, through every later route. Each clock port's
+root buffer sits in line with its pin.
+
+The tree stage at the top prices the trunks as extraction does. The platform's
+figures give Metal4 and Metal5 0.63 to 0.68 ohm/um and each via cut 2 ohms,
+while extraction reads 0.44 ohm/um at double width and the LEF's 20 ohms a
+cut, and a routed trunk changes layer about 30 times a millimetre. The tree
+stage therefore takes 1.04 ohm/um, 0.112 fF/um and 20 ohms a cut on those
+layers. With the platform's figures the gated row copies up the east column
+came out 0.6 ns later once routed than the tree had planned. The tree builder
+balances each partition clock pin against the insertion delay that the
+partition's timing view gives. Each partition pin, and the subtree root that
+serves only the west column, then gets a short buffer chain, and a clock stage
+on the routed database changes any chain whose pin is more than 0.05 ns off
+the middle of the top's registers, counting the view's insertion with the
+late derate.
 
 Every SRAM clock pin is clocked ahead of its DOUT capture flops by what its
 read path needs at the slow corner with the long-life derates, plus 0.08 ns,
@@ -1069,6 +1112,11 @@ Budgets
        uncertainty and 0.05 ns of leaf clock: 6.65 of 6.667 ns. Each memory's
        clock advance, what its read path needs plus 0.08 ns, gives the
        margin
+   * - Partition ports
+     - 1.0 ns of each boundary path outside the partition, except the
+       broadcast inputs, which get 4.6 ns because their top registers sit at
+       the foot of the east column (derived in *Constraints*, partition
+       budgets)
    * - Latency
      - 8 cycles of 9
    * - IR drop

@@ -159,11 +159,21 @@ proc pin_registers {group registers targets slots_var x_weight} {
 proc register_targets {group registers pin kind} {
   set targets {}
   foreach inst $registers {
-    set points [served_pins [$inst findITerm $pin] $kind]
+    set points [served_pins [$inst findITerm $pin] [expr {$kind eq "partition_mean" ? "partition" : $kind}]]
     if {![llength $points]} {
       error "place: [plain_name $inst] of the $group registers reaches no $kind through its $pin"
     }
-    lappend targets [lindex [lsort -real -index 1 $points] 0]
+    if {$kind eq "partition_mean"} {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+      }
+      lappend targets [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+    } else {
+      lappend targets [lindex [lsort -real -index 1 $points] 0]
+    }
   }
   return $targets
 }
@@ -174,7 +184,10 @@ proc register_targets {group registers pin kind} {
 # port. The broadcast sources and the reply registers sit at the foot of the
 # east column's bus lane, where the strip's logic that feeds and reads them
 # meets the bus up the column, in the order of the partition pins that they
-# serve.
+# serve. The window request registers, which the lane has no room left for,
+# sit in the east column at the mean height of the four partitions' pins, so
+# that no partition is more than half the column away; left to the placer
+# they sat at the foot and missed P3 by 3 ps.
 set pinned_groups {
   west_data   {g_west*.elem_data_q* elem_valid_q* elem_sof_q*} Q partition west_slots
   west_ports  {seq_valid_q* seq_sof_q*}                        D port      west_slots
@@ -184,6 +197,7 @@ set pinned_groups {
   injection   {inj_chip_q* inj_enable_q*}                      Q port      north_slots
   broadcast   {u_sequencer.bcast_* bcast_data_q*}              Q partition lane_slots
   reply       {window_ack_q* window_rdata_q* estimate_ack_q* estimate_rdata_q*} D partition lane_slots
+  request     {window_req_q* window_write_q* window_lane_q* window_addr_q* window_wdata_q* estimate_req_q* estimate_lane_q* estimate_addr_q*} Q partition_mean east_slots
 }
 set widest 0.0
 foreach {group patterns pin kind slots} $pinned_groups {

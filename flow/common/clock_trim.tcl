@@ -523,8 +523,7 @@ proc settle_trim_chains {rounds spef report_file} {
     }
     puts "clock trim: [clear_chain_neighbours $clock_trim_clearance] nets beside the new chains unwired"
     global_route -end_incremental
-    route_clock_trunks
-    detailed_route -verbose 0
+    detailed_route_around_trunks -verbose 0
   }
   if {$moved} {
     write_def [file rootname $spef].def

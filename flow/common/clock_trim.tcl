@@ -523,7 +523,8 @@ proc settle_trim_chains {rounds spef report_file} {
     }
     puts "clock trim: [clear_chain_neighbours $clock_trim_clearance] nets beside the new chains unwired"
     global_route -end_incremental
-    detailed_route_around_trunks -verbose 0
+    route_clock_trunks
+    detailed_route -verbose 0
   }
   if {$moved} {
     write_def [file rootname $spef].def

@@ -144,14 +144,13 @@ First review
      - A scan chain crossing the partition boundary misses hold at up to
        0.7 ns of skew.
      - minor
-     - A lockup latch where a chain leaves or enters a partition.
-     - scan shift flush of all chains (``make check-scan``) on the final
-       netlists of runs 011 and 016, and of run 025 (release build) with
-       the latches in the RTL, where both chains of the partition and all
-       ten of the top passed. The flush runs without delays, and sign-off
-       still finds a shift-mode hold miss of up to 0.148 ns at the fast
-       corner from a partition's scan output into its exit latch (run 025,
-       listed)
+     - A lockup latch where a chain enters a partition, at the top, and one
+       at the end of each partition chain, inside the partition and clocked
+       from the leaf of the chain's last flop. In run 025 the exit latch sat
+       at the top on the top's tree, later than the partition's last flop,
+       and shift mode missed hold by up to 0.148 ns at the fast corner.
+     - scan shift flush of all chains (``make check-scan``) and sign-off's
+       shift-mode hold, run 026 (see the table of layout runs)
 
 Second reading
 --------------
@@ -248,8 +247,9 @@ Found during implementation
        and 019).
      - minor
      - Both lockup latches of every partition chain are cells in the RTL
-       (``lockup_latch``), and the stitching only adds the top's flops after
-       the exit latch.
+       (``lockup_latch``), the entry latch in the top and the chain-end latch
+       in the partition, and the stitching only adds the top's flops after
+       the partition's scan output.
      - sign-off equiv and rtl checks of the top pass (run 023, and run 025)
    * - F3
      - The window fields from the register block reached the far weight
@@ -295,12 +295,14 @@ Found during implementation
        023). A copy of the bus registers for each partition widened the bus
        lane, so the derived die grew to 6.962 mm2, its shorter partition slab
        missed setup by 0.12 ns and the top still missed by 0.24 ns (run 025).
-       A rank of broadcast registers in front of each partition would make
-       every partition see the bus one cycle later, which shifts the lead of
-       the code signs over the broadcast words; that changes the schedule and
-       needs the same review as the two-cycle sweep before its RTL is
-       written.
-     - listed in the pending sign-off items
+       Fixed at its cause by a rank of broadcast input registers at every
+       partition's pins and a matching rank in the reference former, with
+       the sequencer reading each chip's integrals one cycle sooner, so
+       that the schedule at the partitions' logic is unchanged. The changed
+       schedule had its own review (*Review of the broadcast register rank*
+       below). The route up the column is now register to register, and the
+       partition's broadcast inputs get 4.6 ns outside.
+     - top sign-off, run 026 (see the table of layout runs)
 
 Review of the two-cycle sweep
 -----------------------------

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Applies each RTL fault of tests/cases/bad_rtl_cases.txt to a scratch copy and runs the bench
+# Applies each RTL fault of tests/cases/bad_rtl_cases.txt (or of TABLE) to a scratch copy and runs the bench
 # runs listed with it; every listed run must fail. Exits 1 if a fault goes uncaught or a patch
 # does not apply.
 #   scripts/bad_rtl_cases.sh [PATCH ...]
@@ -7,7 +7,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 root=$(pwd)
-table=tests/cases/bad_rtl_cases.txt
+table=${TABLE:-tests/cases/bad_rtl_cases.txt}
 work=${BUILD:-build}/bad_rtl
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
@@ -35,7 +35,7 @@ while read -r patch runs; do
       echo "FAIL $name: $run passes on the faulty RTL"
       status=1
     else
-      first=$(grep -m1 -i 'error\|fail' "$work/$name.$run.log" | cut -c1-150)
+      first=$(grep -m1 'BENCH FAIL:' "$work/$name.$run.log" | sed 's/^ *BENCH FAIL: //' | cut -c1-150)
       echo "caught $name by $run: $first"
     fi
   done

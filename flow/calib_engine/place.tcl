@@ -184,10 +184,12 @@ proc register_targets {group registers pin kind} {
 # port. The broadcast sources and the reply registers sit at the foot of the
 # east column's bus lane, where the strip's logic that feeds and reads them
 # meets the bus up the column, in the order of the partition pins that they
-# serve. The window request registers, which the lane has no room left for,
-# sit in the east column at the mean height of the four partitions' pins, so
-# that no partition is more than half the column away; left to the placer
-# they sat at the foot and missed P3 by 3 ps.
+# serve. The window request fields, which the lane has no room left for, sit
+# in the east column at the mean height of the four partitions' pins, so that
+# no partition is more than half the column away; left to the placer they sat
+# at the foot and missed P3 by 3 ps. The request flags stay with the placer:
+# pinned up the column they stretched the units' reset tree, which then missed
+# recovery by 0.46 ns.
 set pinned_groups {
   west_data   {g_west*.elem_data_q* elem_valid_q* elem_sof_q*} Q partition west_slots
   west_ports  {seq_valid_q* seq_sof_q*}                        D port      west_slots
@@ -197,7 +199,7 @@ set pinned_groups {
   injection   {inj_chip_q* inj_enable_q*}                      Q port      north_slots
   broadcast   {u_sequencer.bcast_* bcast_data_q*}              Q partition lane_slots
   reply       {window_ack_q* window_rdata_q* estimate_ack_q* estimate_rdata_q*} D partition lane_slots
-  request     {window_req_q* window_write_q* window_lane_q* window_addr_q* window_wdata_q* estimate_req_q* estimate_lane_q* estimate_addr_q*} Q partition_mean east_slots
+  request     {window_write_q* window_lane_q* window_addr_q* window_wdata_q* estimate_lane_q* estimate_addr_q*} Q partition_mean east_slots
 }
 set widest 0.0
 foreach {group patterns pin kind slots} $pinned_groups {

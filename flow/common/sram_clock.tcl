@@ -828,6 +828,13 @@ proc detailed_route_around_trunks {args} {
   foreach net $held {
     $net clearSpecial
   }
+  # A cell that legalization moved under a held trunk can lose every access
+  # point (DRT-0073), as a repair buffer did in an ECO. The route is then run
+  # again with the trunks free, and the trunk listing shows what it cost.
+  if {$status && [string match *DRT-0073* $message]} {
+    puts "clock trunks: a pin under the held trunks has no access point, routed again with the trunks free"
+    set status [catch {detailed_route {*}$args} message]
+  }
   if {$status} {
     error $message
   }

@@ -895,9 +895,10 @@ at ``k + 1``.
        ``inj_enable_q``
      - 3
    * - Top units
-     - ``release_units_q``
-     - register block, sample half of the bridge, sequencer, beam
-       integrator, reference former, window, reply and init-done registers
+     - ``release_units_q[0]`` to ``[4]``, one for each unit
+     - register block and the sample half of the bridge (0), sequencer (1),
+       beam integrator (2), reference former (3), window request, reply,
+       init-done and weighted registers (4)
      - 3
    * - Partitions
      - ``group_rst_q[p]``, then the partition's own ``reset_sync``

@@ -57,11 +57,11 @@ module calib_engine #(
   logic       rst_n;
   logic [4:0] release_west_q;
   logic       release_east_q;
-  logic       release_units_q;
+  logic [4:0] release_units_q;
   logic [3:0] group_rst_q;
   logic [4:0] west_rst_n;
   logic       east_rst_n;
-  logic       units_rst_n;
+  logic [4:0] units_rst_n;
   logic [3:0] group_rst_n;
 
   reset_sync u_reset_sync (
@@ -75,12 +75,12 @@ module calib_engine #(
     if (!rst_n) begin
       release_west_q  <= 5'b00000;
       release_east_q  <= 1'b0;
-      release_units_q <= 1'b0;
+      release_units_q <= 5'b00000;
       group_rst_q     <= 4'b0000;
     end else begin
       release_west_q  <= 5'b11111;
       release_east_q  <= 1'b1;
-      release_units_q <= 1'b1;
+      release_units_q <= 5'b11111;
       group_rst_q     <= 4'b1111;
     end
   end
@@ -88,7 +88,7 @@ module calib_engine #(
   // Shift mode keeps every region out of reset whatever the chains shift through these flops.
   assign west_rst_n  = release_west_q | {5{test_mode}};
   assign east_rst_n  = release_east_q | test_mode;
-  assign units_rst_n = release_units_q | test_mode;
+  assign units_rst_n = release_units_q | {5{test_mode}};
   assign group_rst_n = group_rst_q | {4{test_mode}};
 
   // West input registers
@@ -213,7 +213,7 @@ module calib_engine #(
     .clk_fabric       (clk_fabric),
     .rst_fabric_n     (rst_fabric_n),
     .clk_sample       (clk),
-    .rst_sample_n     (units_rst_n),
+    .rst_sample_n     (units_rst_n[0]),
     .test_mode        (test_mode),
     .test_enable      (test_enable),
     .fab_req          (fab_req),
@@ -274,7 +274,7 @@ module calib_engine #(
     .LANES (LANES)
   ) u_control_registers (
     .clk                  (clk),
-    .rst_n                (units_rst_n),
+    .rst_n                (units_rst_n[0]),
     .test_enable          (test_enable),
     .reg_req              (reg_req),
     .reg_write            (reg_write),
@@ -351,7 +351,7 @@ module calib_engine #(
     .LANES (LANES)
   ) u_sequencer (
     .clk                   (clk),
-    .rst_n                 (units_rst_n),
+    .rst_n                 (units_rst_n[1]),
     .test_enable           (test_enable),
     .in_valid              (seq_valid_q),
     .in_sof                (seq_sof_q),
@@ -408,7 +408,7 @@ module calib_engine #(
 
   beam_integrator u_beam_integrator (
     .clk          (clk),
-    .rst_n        (units_rst_n),
+    .rst_n        (units_rst_n[2]),
     .test_enable  (test_enable),
     .beam_data    (beam_data_q),
     .beam_take    (beam_take),
@@ -426,7 +426,7 @@ module calib_engine #(
     .LANES (LANES)
   ) u_reference_former (
     .clk            (clk),
-    .rst_n          (units_rst_n),
+    .rst_n          (units_rst_n[3]),
     .test_enable    (test_enable),
     .bcast_valid    (bcast_valid),
     .bcast_mode     (bcast_mode),
@@ -467,8 +467,8 @@ module calib_engine #(
   logic                  rows_load_q;
   logic                  rows_clk;
 
-  always_ff @(posedge clk or negedge units_rst_n) begin
-    if (!units_rst_n) begin
+  always_ff @(posedge clk or negedge units_rst_n[0]) begin
+    if (!units_rst_n[0]) begin
       rows_load_q <= 1'b1;
     end else begin
       rows_load_q <= reg_ack;
@@ -497,8 +497,8 @@ module calib_engine #(
   logic [7:0]  estimate_addr_q;
   logic        request_clk;
 
-  always_ff @(posedge clk or negedge units_rst_n) begin
-    if (!units_rst_n) begin
+  always_ff @(posedge clk or negedge units_rst_n[4]) begin
+    if (!units_rst_n[4]) begin
       window_req_q   <= 4'b0000;
       estimate_req_q <= 4'b0000;
     end else begin
@@ -532,8 +532,8 @@ module calib_engine #(
   logic [4*32-1:0] estimate_rdata;
   logic            reply_clk;
 
-  always_ff @(posedge clk or negedge units_rst_n) begin
-    if (!units_rst_n) begin
+  always_ff @(posedge clk or negedge units_rst_n[4]) begin
+    if (!units_rst_n[4]) begin
       window_ack_q   <= 4'b0000;
       estimate_ack_q <= 4'b0000;
     end else begin
@@ -649,8 +649,8 @@ module calib_engine #(
   // Init done
   logic [3:0] init_done_q;
 
-  always_ff @(posedge clk or negedge units_rst_n) begin
-    if (!units_rst_n) begin
+  always_ff @(posedge clk or negedge units_rst_n[4]) begin
+    if (!units_rst_n[4]) begin
       init_done_q <= 4'b0000;
     end else begin
       init_done_q <= mem_init_done;
@@ -664,8 +664,8 @@ module calib_engine #(
   // is masked by the init state that it saw at the partition input.
   logic [5:0] weighted_q;
 
-  always_ff @(posedge clk or negedge units_rst_n) begin
-    if (!units_rst_n) begin
+  always_ff @(posedge clk or negedge units_rst_n[4]) begin
+    if (!units_rst_n[4]) begin
       weighted_q <= '0;
     end else begin
       weighted_q <= {weighted_q[4:0], init_done_all};

@@ -84,7 +84,7 @@ finish-calib_engine: $(TOP)/final.odb
 gds-calib_engine: $(TOP)/final.gds
 eco-calib_engine: $(TOP)/final.odb
 picture-calib_engine: $(TOP)/calib_engine_placed.png $(TOP)/calib_engine_final.png
-doc-picture: doc/images/calib_engine_placed.png doc/images/calib_engine_final.png
+doc-picture: doc/images/calib_engine_placed.png doc/images/calib_engine_final.png doc/images/element_group_final.png
 
 # Synthesis
 # The top is synthesized against the partition's timing view, in which
@@ -208,6 +208,10 @@ $(TOP)/calib_engine_final.png: $(TOP)/final.def $(FLOW)/picture.tcl
 doc/images/calib_engine_final.png: $(TOP)/final.def $(FLOW)/picture.tcl
 	mkdir -p $(@D)
 	$(call stage_env,calib_engine) STAGE=final IMAGE=$@ IMAGE_WIDTH=600 $(OPENROAD) $(FLOW)/picture.tcl > $(TOP)/logs/doc_picture_final.log 2>&1
+
+doc/images/element_group_final.png: $(PARTITION)/final.def $(FLOW)/picture.tcl
+	mkdir -p $(@D)
+	$(call stage_env,element_group) STAGE=final IMAGE=$@ IMAGE_WIDTH=600 $(OPENROAD) $(FLOW)/picture.tcl > $(PARTITION)/logs/doc_picture_final.log 2>&1
 
 doc/images/calib_engine_placed.png: $(TOP)/place.odb $(FLOW)/picture.tcl
 	mkdir -p $(@D)

@@ -215,8 +215,9 @@ Resets
      - After the release
    * - ``rst_sample_n``
      - Asynchronous, at any time, with no clock needed
-     - At any time. A two-flop synchronizer releases the top's logic at the
-       second ``clk_sample`` edge after the pin rises. Each partition takes a
+     - At any time. A two-flop synchronizer releases one flop for each
+       region of the top, and every region of the top leaves reset at the
+       third ``clk_sample`` edge after the pin rises. Each partition takes a
        registered copy and synchronizes it again, and leaves reset at the
        fifth edge
      - Each partition writes unity into its weights in 256 cycles and then

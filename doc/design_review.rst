@@ -150,7 +150,7 @@ First review
        at the top on the top's tree, later than the partition's last flop,
        and shift mode missed hold by up to 0.148 ns at the fast corner.
      - scan shift flush of all chains (``make check-scan``) and sign-off's
-       shift-mode hold, run 026 (see the table of layout runs)
+       shift-mode hold at the fast corner (0.005 ns at the top), run 026
 
 Second reading
 --------------
@@ -302,7 +302,7 @@ Found during implementation
        schedule had its own review (*Review of the broadcast register rank*
        below). The route up the column is now register to register, and the
        partition's broadcast inputs get 4.6 ns outside.
-     - top sign-off, run 026 (see the table of layout runs)
+     - top sign-off slack, run 026
 
 Review of the two-cycle sweep
 -----------------------------
@@ -544,8 +544,8 @@ after a ``CHIP_DELAY`` of at least 1.
        the pins. Registering ``code_period_start`` with the rows, which
        changes nothing at the ports, was not taken, because the budget
        covers the path without 25 more flops a partition.
-     - partition and top sign-off with the budgets derived again (see the
-       table of layout runs). No bench run can show this fault
+     - partition and top sign-off with the budgets derived again, run 026.
+       No bench run can show this fault
    * - B2
      - At ``CHIP_FRAMES = 2`` with ``UPDATE = 0``, chip 0 of period P follows
        chip 31 of P-1 on the bus, and P's header, lane enables and

@@ -20,7 +20,7 @@ Signal pins on the west and east edges are on Metal3 and those on the north and
 south edges on Metal2, at least two routing tracks apart. The clock pin is on
 Metal4 at the clock-trunk width of 0.40 um, so that the trunk starts at full
 width. Positions are along the edge from the south-west corner, rounded to the
-micron, as the final DEF of run 025 (release build) has them. That DEF holds
+micron, as the final DEF of run 026 (release 1.1 build) has them. That DEF holds
 the exact shapes.
 
 .. list-table:: Top-level pin map
@@ -42,19 +42,19 @@ the exact shapes.
    * - East
      - Metal3
      - ``corr_out_data`` of partitions 0 to 3 (112 bits each)
-     - 583 to 746, 1121 to 1273, 1656 to 1805, 2187 to 2335
+     - 592 to 738, 1108 to 1269, 1655 to 1802, 2186 to 2331
    * - East
      - Metal3
      - ``corr_out_valid``, ``corr_out_sof``
-     - 1383 to 1394, in the same channel
+     - 1373 to 1393, in the same channel
    * - East
      - Metal3
      - ``cal_beam_data``, ``cal_beam_valid``
-     - 36 to 76, beside the beam integrator in the south strip
+     - 39 to 75, beside the beam integrator in the south strip
    * - North
      - Metal2
      - ``inj_chip``, ``inj_enable``
-     - 2532 to 2735, above the east column
+     - 2532 to 2660, above the east column
    * - South
      - Metal2
      - ``ahb_*``, ``clk_fabric``, ``rst_fabric_n``
@@ -70,7 +70,7 @@ the exact shapes.
    * - South
      - Metal2
      - ``rst_sample_n``
-     - 2635, in the east column's foot
+     - 2537, in the east column's foot
 
 The partitions are placed in R0 at x = 60.48 um, with their south edges at
 y = 328.86, 861.84, 1394.82 and 1927.80 um and 22.68 um channels between them.
@@ -137,19 +137,19 @@ chip's grid may add if the whole rail is to hold 2.5%.
      - ``VSS``
    * - Partition grid, from its TopMetal1 pins
      - 1.5%
-     - 0.182% (2.18 mV)
-     - 0.163% (1.95 mV)
+     - 0.095% (1.14 mV)
+     - 0.083% (1.00 mV)
    * - Top grid, from the TopMetal2 strap ends
      - 1.0%
-     - 0.078% (0.93 mV)
-     - 0.066% (0.79 mV)
+     - 0.106% (1.27 mV)
+     - 0.157% (1.89 mV)
    * - Left of the 2.5% for the chip's grid
      -
-     - 2.24%
-     - 2.27%
+     - 2.30%
+     - 2.26%
 
-The drops are those of the sign-off runs of both levels in run 025 (release
-build).
+The drops are those of the sign-off runs of both levels in run 026 (release
+1.1 build).
 
 Clocks
 ------
@@ -167,20 +167,18 @@ Clocks
      - ``clk_sample``
      - 6.667 ns
      - 40 ns
-     - 3.578 ns at slow, 1.589 ns at fast
-     - 0.501 ns at slow, 0.263 ns at fast
+     - 3.480 ns at slow, 1.500 ns at fast
+     - 0.276 ns at slow
    * - Fabric
      - ``clk_fabric``
      - 20 ns, asynchronous to the sample clock
      - 40 ns
-     - 0.689 ns at slow, 0.279 ns at fast
-     - 0.012 ns at slow, 0.009 ns at fast
+     - 0.728 ns at slow, 0.302 ns at fast
+     - within the sample clock's figure
 
-The insertion delays and port skews are those of the top's sign-off run in
-run 025 (release build), in functional mode. At the slow corner one of the 907
-sample-domain port registers (``elem_valid_q[1]``, 0.501 ns ahead of the mean)
-lies just outside the 0.5 ns that sign-off allows, so the top's clock check
-fails there by 0.001 ns.
+The insertion delays and the port skew are those of the top's sign-off run in
+run 026 (release 1.1 build), in functional mode; sign-off reports one port
+skew over both clocks' port registers.
 
 Every port budget counts from the mean clock arrival at the block's own port
 registers, not from the clock pin. For the chip that means the block's
@@ -189,13 +187,11 @@ the block's port registers see the clock edge when the neighbours' registers
 do, which puts the edge at ``clk_sample`` earlier by the insertion delay above.
 
 The sample-domain skew across the hierarchy, over every register and SRAM
-clock pin, was 1.375 ns at the slow corner and 0.657 ns at the fast corner in
-run 025 (release build), against the specification's 0.7 ns. The slow corner
-misses and is listed among the pending sign-off items. At the slow corner the
-earliest pins are the partitions' weight-memory clocks, from 2.87 ns, because
-every SRAM clock runs ahead of its capture flops by what its read path needs
-plus 0.08 ns. The partitions' registers follow from 2.94 ns, and the top's own
-registers spread from 3.33 to 4.24 ns, the latest in the register block.
+clock pin, was 0.582 ns at the slow corner and 0.275 ns at the fast corner in
+run 026 (release 1.1 build), against the specification's 0.7 ns. Every SRAM
+clock runs ahead of its capture flops by what its read path needs plus
+0.08 ns, and the top's tree balances each partition pin against the insertion
+that the partition's timing view gives.
 
 The block is timed with every clock driven by an ``sg13g2_buf_2``, and the
 chip's net into each clock pin must keep the long-life clock transition limit

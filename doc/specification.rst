@@ -1092,14 +1092,15 @@ Budgets
    * - Item
      - Plan
    * - Cells
-     - 24,700 per partition and 11,700 at the top, about 110,500 in all,
+     - 25,100 per partition and 12,000 at the top, about 112,200 in all,
        counted at synthesis with the macros. The first estimate was 25,000
        and 17,000 (117,000). The first synthesis at ``LANES = 4`` gave 32,905
        and 11,395, the area work of the corrector, the updater and the
        reference former brought that to 30,464 and 10,918, the updater at
        one update every two cycles, the narrowed reply registers and the
        shorter reference former to 24,712 and 10,918, and the top's
-       synthesis for speed to 24,712 and 11,656
+       synthesis for speed to 24,712 and 11,656. The broadcast input rank and
+       the release flops then gave 25,063 and 11,971
    * - Standard-cell area
      - 0.343 mm2 per partition and 0.258 mm2 at the top after scan
        replacement, 1.63 mm2 in all. At 62% starting utilization with 2.53

@@ -253,3 +253,21 @@ and area is the cell and macro area with utilization of the core.
      - 0
      - 0
      - 372,080 (30)
+   * - 026
+     - partition
+     - sign-off, release 1.1
+     - 0.032
+     - 0
+     - 0.152
+     - -
+     - 0
+     - 429,024 (65)
+   * - 026
+     - top
+     - sign-off, release 1.1
+     - 0.000
+     - 0
+     - 0.005
+     - -
+     - 0
+     - 390,639 (32)

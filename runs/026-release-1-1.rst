@@ -157,8 +157,11 @@ threads, gave the same figures at every stage.
 Not run
 -------
 
-The bench's RTL-fault runs (``scripts/bad_rtl_cases.sh``,
-``tests/cases/run_activity_cases.sh``) ran on the RTL before the last reset
-change, not on this commit. Two builds of this exact commit were not
+``scripts/bad_rtl_cases.sh`` was run on this commit's RTL after the build:
+each of the 11 faults failed every run listed with it (15 of 15), for example
+``bad_rank_no_reset`` in ``reset_sample_broadcast`` with "broadcast input
+register of the partition 0 not 0 after the sample reset".
+``tests/cases/run_activity_cases.sh`` ran only before the activity checks
+were merged with the rank, not on this commit. Two builds of this exact commit were not
 compared; the repeatability shown in the table of layout runs is of the
 placement scripts on the release 1.0 RTL.

@@ -6,13 +6,27 @@ SIGNOFF ?= signoff
 LEVELS  := element_group calib_engine
 LISTED  := bash scripts/listed.sh
 
-.PHONY: test test-model test-setup test-rtl test-bench test-function test-layout test-early \
+.PHONY: test test-functions test-layouts test-model test-setup test-rtl test-bench test-function test-layout test-early \
 	test-route test-equivalence equivalence equivalence-element_group equivalence-calib_engine \
-	own-checks check-trunks check-utilization check-flat-timing check-clock-skew check-scan \
+	own-checks check-trunks trunks-by-stage check-utilization check-flat-timing check-clock-skew check-scan \
 	check-idle-power check-routed-cases signoff signoff-levels
 
 # CI
-test: test-model test-setup test-rtl test-bench test-function test-layout test-early test-route test-equivalence
+# Two streams side by side, so that CI stays within its half hour: the
+# layout with its gates and proofs, which runs FLOW_THREADS threads, and the
+# simulations and function checks beside it. Both finish before the target
+# fails, and the function stream's log follows the layout's.
+test:
+	mkdir -p $(BUILD)/ci
+	@$(MAKE) test-functions > $(BUILD)/ci/functions.log 2>&1 & functions=$$!; \
+	$(MAKE) test-layouts; layouts=$$?; \
+	wait $$functions; status=$$?; \
+	echo "== function stream"; cat $(BUILD)/ci/functions.log; \
+	echo "layout stream exit $$layouts, function stream exit $$status"; \
+	test $$layouts -eq 0 -a $$status -eq 0
+
+test-functions: test-model test-setup test-rtl test-bench test-function
+test-layouts: test-layout test-early test-route test-equivalence
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -64,6 +78,7 @@ check_run = { $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 || status=1; tail -1 $(BUI
 
 own-checks: finish
 	$(LISTED) clock-trunks $(MAKE) check-trunks
+	$(MAKE) trunks-by-stage
 	$(LISTED) utilization $(MAKE) check-utilization
 	$(LISTED) flat-timing $(MAKE) check-flat-timing
 	$(LISTED) clock-skew $(MAKE) check-clock-skew
@@ -73,6 +88,18 @@ own-checks: finish
 check-trunks: $(PARTITION)/final.odb $(TOP)/final.odb
 	@status=0; $(foreach level,$(LEVELS),$(call check_run,$(level),\
 		$(call stage_env,$(level)) $(LAYOUT_TCL) scripts/clock_trunks.tcl,clock_trunks)) exit $$status
+
+# Trunk listing of every stage that routes: the routed layout, the layout
+# after the finish stage's clock trim, the ECO and the final choice. Each
+# listing's last line goes to the log; a listing that does not finish fails.
+TRUNK_STAGES := route routed/final eco/final final
+trunks-by-stage: $(PARTITION)/final.odb $(TOP)/final.odb
+	@status=0; $(foreach level,$(LEVELS),$(foreach stage,$(TRUNK_STAGES),\
+		$(call stage_env,$(level)) TRUNK_DB=$(BUILD)/$(level)/$(stage).odb \
+		TRUNK_REPORT=$(BUILD)/$(level)/reports/clock_trunks_$(subst /,_,$(stage)).rpt \
+		$(LAYOUT_TCL) scripts/clock_trunks.tcl > $(BUILD)/$(level)/logs/clock_trunks_$(subst /,_,$(stage)).log 2>&1; \
+		line=$$(grep '^clock trunks: \(PASS\|FAIL\)' $(BUILD)/$(level)/logs/clock_trunks_$(subst /,_,$(stage)).log) \
+		|| { line="no listing"; status=1; }; echo "$(level) $(stage): $$line";)) exit $$status
 
 check-utilization: $(PARTITION)/final.odb $(TOP)/final.odb
 	@status=0; $(foreach level,$(LEVELS),$(call check_run,$(level),\

@@ -157,6 +157,15 @@ set cts_cluster_diameter 60
 # Routing and the memory clock drivers added up to 0.01 ns to trunk slews
 # built to the constraints' 0.35 ns, so the tree is built to a lower aim.
 set cts_slew_target    0.30
+# Smallest drive of a trunk net's driver. At the top the register block's
+# gated branch runs the length of the east column, and its one- and two-fold
+# inverters came out 0.1 ns over the clock slew limit once routed, and 0.3 ns
+# behind the rest of the top's registers (run 028).
+array set trunk_min_drives {
+  element_group 2
+  calib_engine  4
+}
+set trunk_min_drive $trunk_min_drives($level)
 # In the partition 0.1 ns left 0.06 ns of hold misses on scan paths at
 # sign-off's fast corner, which times early data on 0.88 of the extracted
 # capacitance. At the top the extra hold buffers crowded the east column
@@ -198,16 +207,27 @@ set eco_keep_slack $eco_keep_slacks($level)
 # the top's other registers by more than the tolerance gets the chain, from
 # the same tree net, that brings it there. Chain delays are first guesses
 # (ns, slow corner), which the rounds replace with what each part measures.
-# A chain's cells stand a step (um) apart in front of its pin. The signal
-# nets of cells within the clearance (um) of a new chain cell are routed
-# again after the chain.
 set clock_trim_levels {calib_engine}
 set clock_trim_partition_chain {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_trim_west_chain {sg13g2_buf_4 sg13g2_buf_16}
 set clock_trim_tolerance 0.05
 set clock_trim_rounds 4
-set clock_trim_clearance 6.0
-set clock_trim_step 12.0
+# Each chain has a room of rows beside its pin, wide enough for the longest
+# chain of the table and the pin's antenna diode beside pinned registers,
+# with a gap of sites between cells for the trunks' via stacks. With two
+# sites the stacks of neighbouring cells left the router only Metal3 steps
+# between them (run 028).
+set trim_room_width 50.0
+set trim_room_rows 4
+set trim_room_gap 4
+# A west subtree root's room is a column of rows over it, as wide as the
+# free strip beside the west column's pinned registers.
+set trim_column_width 15.36
+set trim_column_rows 6
+# Signal wires on every layer this close (um) to a new chain cell are routed
+# again after the chain. Held signal wires on Metal4 and Metal5 over a chain
+# left its via stacks no landing, and the router stepped aside on Metal3.
+set trim_wire_margin 1.5
 set clock_trim_drivers {
   sg13g2_buf_4                                            0.18
   {sg13g2_buf_4 sg13g2_buf_16}                            0.28
@@ -216,7 +236,17 @@ set clock_trim_drivers {
   {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}                0.45
   {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}   0.60
   {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}   0.62
+  {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}   0.78
+  {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}   0.94
 }
+
+# Cells placed after the trunks are routed
+# Trim chains, memory clock chains and ECO buffers keep this far (um) from
+# the trunks' pins, and chain pins as far from the grid's via stacks, since
+# either would leave them no access point. Signal nets with wire this close
+# (um) to such a cell on Metal1 to Metal3 are routed again after it.
+set late_cell_stack_clearance 1.0
+set late_cell_wire_margin 0.5
 
 # Memory clocks
 # Margin on each memory's read path, for what routing, extraction and the

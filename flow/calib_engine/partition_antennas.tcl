@@ -28,6 +28,11 @@ foreach partition [instances_of $partition_master] {
     if {[$iterm isInputSignal]} {
       lassign [iterm_center $iterm] x y
       add_diode $net [expr {$x + 2.0}] $y
+      # A clock pin's diode goes into the room of its trim chain, where the
+      # trim never moves it.
+      if {[room_box [trim_name $iterm]] ne ""} {
+        place_in_room [trim_name $iterm] [list [$block findInst partition_diode_[expr {$diodes - 1}]]] $trim_room_gap
+      }
     } elseif {[$iterm isOutputSignal]} {
       foreach load [$net getITerms] {
         if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {

@@ -5,6 +5,7 @@ source $flow_dir/common/design.tcl
 source $flow_dir/common/reports.tcl
 source $flow_dir/common/scan_stitch.tcl
 source $flow_dir/common/sram_clock.tcl
+source $flow_dir/common/clock_trim.tcl
 source $flow_dir/common/incremental.tcl
 
 set ::clock_tree_built 1

@@ -236,14 +236,15 @@ proc insertion_below {iterm} {
   return [expr {$middle - [late_arrival $iterm]}]
 }
 
-# Builds a chain of buffers between a pin and a tree net, its cells close in
-# front of the pin, so that the tree keeps its wires and the chain adds the
+# Builds a chain of buffers between a pin and a tree net, its cells together
+# in the pin's room, so that the tree keeps its wires and the chain adds the
 # delay of its cells. Spread along a long trunk, the chains' delay went with
 # their wires and changed by 0.8 ns from one chain to the next. Other loads on
 # an old chain's nets, such as antenna diodes, move to the net that drives
-# the pin.
-proc drive_through_chain {iterm tap_net chain} {
-  global clock_trim_step
+# the pin. With movable 0 the room is taken before legalization, which then
+# moves the other cells out of it.
+proc drive_through_chain {iterm tap_net chain {movable 1}} {
+  global trim_room_gap
   set name [trim_name $iterm]
   set block [ord::get_db_block]
   # The first cell stays where it is, so that the tree net that feeds it
@@ -283,31 +284,119 @@ proc drive_through_chain {iterm tap_net chain} {
   }
   lassign [iterm_center $iterm] x y
   if {$kept} {
-    lassign [inst_center $head] px py
     set net [new_net ${name}_0_out]
     $head_output connect $net
     lappend ::clock_trim_rewired [$net getName]
     set input $net
   } else {
     lappend ::clock_trim_rewired [$tap_net getName]
-    lassign [nearest_pin $tap_net $x $y] distance px py
     set input $tap_net
   }
-  set stages [llength $chain]
-  set span [expr {max(abs($px - $x) + abs($py - $y), 1.0)}]
-  for {set stage $kept} {$stage < $stages} {incr stage} {
+  set cells {}
+  for {set stage $kept} {$stage < [llength $chain]} {incr stage} {
     set master [lindex $chain $stage]
-    set share [expr {min(1.0, $clock_trim_step * ($stages - $stage) / $span)}]
-    set cell [new_cell $master ${name}_$stage [expr {$x + $share * ($px - $x)}] [expr {$y + $share * ($py - $y)}]]
+    set cell [new_cell $master ${name}_$stage $x $y]
     set net [new_net ${name}_${stage}_out]
     [$cell findITerm A] connect $input
     [$cell findITerm [expr {[string match *_inv_* $master] ? "Y" : "X"}]] connect $net
     lappend ::clock_trim_rewired [$net getName]
     set input $net
+    lappend cells $cell
   }
   $iterm connect $input
   foreach load $riders {
     $load connect $input
+  }
+
+  lassign [room_box $name] room_x0 room_y0 room_x1
+  set west [expr {2 * $x * [dbu_per_micron] < $room_x0 + $room_x1}]
+  place_chain_in_room $name $cells $trim_room_gap $west $movable
+  lappend ::clock_trim_new_cells {*}$cells
+}
+
+# Rooms
+# Each trimmed pin gets its room in the tree stage, before any trunk is
+# routed, beside the pin that it drives: a partition's clock pin in the rows
+# just outside the partition's halo level with the pin, a west subtree root
+# in the rows of its cell.
+# Legalization then moves the other cells out of it. Rooms reserved at
+# placement instead moved the pinned registers beside the partitions' pins,
+# and the tree that the builder then made came out 0.3 ns later and 0.3 ns
+# wider at the routed top (run 028).
+proc room_rows_at {x y rows} {
+  set block [ord::get_db_block]
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $y && $y < [$box yMax] && [$box xMin] <= $x && $x < [$box xMax]} {
+      return [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $rows * $height}]]
+    }
+  }
+  return ""
+}
+
+proc open_room_beside_pin {name iterm} {
+  global trim_room_width trim_room_rows
+  set width [expr {round($trim_room_width * [dbu_per_micron])}]
+  set pin [$iterm getBBox]
+  set edge [[$iterm getInst] getBBox]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set east [expr {[$pin xMax] >= [$edge xMax]}]
+  # The first row beyond the halo on the pin's side
+  set found ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] > $y || $y >= [$box yMax]} {
+      continue
+    }
+    if {$east && [$box xMin] >= [$edge xMax] && ($found eq "" || [$box xMin] < $found)} {
+      set found [$box xMin]
+    } elseif {!$east && [$box xMax] <= [$edge xMin] && ($found eq "" || [$box xMax] > $found)} {
+      set found [$box xMax]
+    }
+  }
+  if {$found eq ""} {
+    error "clock trim: no row beside [pin_name $iterm] for its room"
+  }
+  # The room spans the pin's row, one row below it and the rest above, so
+  # that pinned registers in the pin's rows leave it room enough.
+  set height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  lassign [room_rows_at [expr {$east ? $found : $found - 1}] [expr {$y - $height}] $trim_room_rows] rx0 ry0 rx1 ry1
+  set x0 [expr {$east ? $found : $found - $width}]
+  set x1 [expr {$east ? $found + $width : $found}]
+  create_room $name $x0 $ry0 $x1 $ry1
+  if {[llength [rows_in_box [room_box $name]]] != $trim_room_rows} {
+    error "clock trim: the room of [pin_name $iterm] lacks rows"
+  }
+}
+
+proc open_room_at_cell {name inst} {
+  global trim_room_width trim_room_rows trim_column_width trim_column_rows
+  set width [expr {round($trim_room_width * [dbu_per_micron])}]
+  set height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set rows [room_rows_at $x [expr {[$box yMin] - $height}] $trim_room_rows]
+  if {$rows eq ""} {
+    set rows [room_rows_at $x [$box yMin] $trim_room_rows]
+  }
+  if {$rows eq ""} {
+    error "clock trim: no row under [$inst getName] for its room"
+  }
+  # East of the cell where its row segment leaves room, else west of it.
+  # In the west column, whose free strip beside the pinned registers is
+  # narrower than a chain, the room is a column over the cell instead, with
+  # one chain cell a row.
+  lassign $rows rx0 ry0 rx1 ry1
+  if {$rx1 - [$box xMax] >= $width} {
+    create_room $name [$box xMax] $ry0 [expr {[$box xMax] + $width}] $ry1
+  } elseif {[$box xMin] - $rx0 >= $width} {
+    create_room $name [expr {[$box xMin] - $width}] $ry0 [$box xMin] $ry1
+  } else {
+    set column [expr {round($trim_column_width * [dbu_per_micron])}]
+    set y0 [$box yMax]
+    create_room $name [expr {max($rx0, [$box xMax] - $column)}] $y0 [$box xMax] \
+      [expr {$y0 + $trim_column_rows * $height}]
   }
 }
 
@@ -323,7 +412,13 @@ proc insert_trim_chains {partition_chain west_chain} {
     lappend points $iterm $west_chain
   }
   foreach {iterm chain} $points {
-    drive_through_chain $iterm [$iterm getNet] $chain
+    set name [trim_name $iterm]
+    if {[room_box $name] eq "" && [[[$iterm getInst] getMaster] isBlock]} {
+      open_room_beside_pin $name $iterm
+    } elseif {[room_box $name] eq ""} {
+      open_room_at_cell $name [$iterm getInst]
+    }
+    drive_through_chain $iterm [$iterm getNet] $chain 0
   }
   set_dont_touch [get_cells -quiet *_clock_trim_*]
   return [expr {[llength $points] / 2}]
@@ -360,6 +455,42 @@ proc trim_chains {} {
     lappend chains [list $pin [[[$head findITerm A] getNet] getName] $chain {} {}]
   }
   return $chains
+}
+
+# Whether a chain's stages after its kept first cell fit in the row of its
+# room beside that cell, with the gaps between them
+proc chain_fits {iterm chain} {
+  global trim_room_gap
+  set block [ord::get_db_block]
+  set name [trim_name $iterm]
+  set head [$block findInst ${name}_0]
+  lassign [room_box $name] x0 y0 x1 y1
+  if {$head eq "NULL" || $x0 eq ""} {
+    return 0
+  }
+  set site [[lindex [$block getRows] 0] getSpacing]
+  lassign [iterm_center $iterm] pin_x
+  set head_box [$head getBBox]
+  if {2 * $pin_x * [dbu_per_micron] < $x0 + $x1} {
+    set length [expr {[$head_box xMin] - $x0}]
+  } else {
+    set length [expr {$x1 - [$head_box xMax]}]
+  }
+  if {[room_is_column $name]} {
+    set height [[[lindex [$block getRows] 0] getSite] getHeight]
+    return [expr {[llength $chain] - 1 <= ([$head_box yMin] - $y0) / $height}]
+  }
+  # Pins keep off the supply stacks, which can cost up to a column's width
+  # each.
+  set needed 0
+  foreach column [supply_columns [room_box $name]] {
+    lassign $column c0 c1
+    incr needed [expr {$c1 - $c0}]
+  }
+  foreach master [lrange $chain 1 end] {
+    incr needed [expr {[[[ord::get_db] findMaster $master] getWidth] + $trim_room_gap * $site}]
+  }
+  return [expr {$needed <= $length}]
 }
 
 # One round: every trimmed part off the reference middle by more than the
@@ -407,7 +538,8 @@ proc retune_trim_chains {chains_var final report {moves 1}} {
           }
           continue
         }
-        if {[dict exists $tried $name] || [chain_polarity $name] || [lindex $name 0] ne [lindex $chain 0]} {
+        if {[dict exists $tried $name] || [chain_polarity $name] || [lindex $name 0] ne [lindex $chain 0] \
+            || ![chain_fits $iterm $name]} {
           continue
         }
         set predicted [expr {[dict exists $measured $name] ? [dict get $measured $name] : $delay + $offset}]
@@ -426,53 +558,6 @@ proc retune_trim_chains {chains_var final report {moves 1}} {
   }
   set chains $retuned
   return $moved
-}
-
-# Room for the chains' pins
-# A new chain is placed among routed nets, and the router reached its pins
-# from the trunk layers only by steps on Metal2 and Metal3, off the trunk
-# rule. The signal nets of the cells beside a chain cell give up their wires,
-# so that the chain is routed ahead of them.
-proc clear_chain_neighbours {margin} {
-  set block [ord::get_db_block]
-  set reach [expr {round($margin * [dbu_per_micron])}]
-  set boxes {}
-  foreach name [lsort -unique $::clock_trim_rewired] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[string match *_clock_trim_* [$inst getName]]} {
-        set box [$inst getBBox]
-        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-      }
-    }
-  }
-  set cleared 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [string match *_clock_trim_* [$inst getName]]} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach area $boxes {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr cleared
-        }
-      }
-      break
-    }
-  }
-  return $cleared
 }
 
 # New chains take the trunk rule, as the tree stage gave it to the chains
@@ -499,7 +584,7 @@ proc rule_trim_chains {} {
 # Each round extracts the layout, changes the chains of the parts that are
 # off, and routes the changed nets anew, the chains and their taps first.
 proc settle_trim_chains {rounds spef report_file} {
-  global clock_trim_clearance
+  global trim_wire_margin
   unset_dont_touch [get_cells -quiet *_clock_trim_*]
   set chains [trim_chains]
   set report [open $report_file w]
@@ -508,12 +593,13 @@ proc settle_trim_chains {rounds spef report_file} {
     write_def [file rootname $spef].def
     extract_wires [file rootname $spef].def $spef
     set ::clock_trim_rewired {}
+    set ::clock_trim_new_cells {}
     set moved [retune_trim_chains chains [expr {$round == $rounds}] $report]
     if {!$moved} {
       break
     }
     rule_trim_chains
-    detailed_placement
+    check_placement -verbose
     global_route -start_incremental
     foreach name [lsort -unique $::clock_trim_rewired] {
       set net [[ord::get_db_block] findNet $name]
@@ -521,10 +607,9 @@ proc settle_trim_chains {rounds spef report_file} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    puts "clock trim: [clear_chain_neighbours $clock_trim_clearance] nets beside the new chains unwired"
+    puts "clock trim: [unwire_nets_over $::clock_trim_new_cells $trim_wire_margin 5] nets over the new chain cells unwired"
     global_route -end_incremental
-    route_clock_trunks
-    detailed_route -verbose 0
+    detailed_route_around_trunks -verbose 0
   }
   if {$moved} {
     write_def [file rootname $spef].def

@@ -48,15 +48,18 @@ puts "cts: $trunk_nets trunk nets on the double-width rule"
 # Trunk drivers
 # The builder sizes its cells for wires of the default width. A smallest
 # driver on a long double-width trunk missed the clock slew limit once
-# routed, so no trunk net keeps one.
+# routed, so no trunk net keeps a driver below the level's drive.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] eq "NULL"} {
     continue
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [regexp {^(sg13g2_(?:buf|inv))_1$} [[$inst getMaster] getName] -> family]} {
-      replace_cell [$inst getName] ${family}_2
+    if {![$iterm isOutputSignal] || [$inst isDoNotTouch] || ![regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} [[$inst getMaster] getName] -> family drive]} {
+      continue
+    }
+    if {$drive < $trunk_min_drive} {
+      replace_cell [$inst getName] ${family}_$trunk_min_drive
     }
   }
 }

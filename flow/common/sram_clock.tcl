@@ -6,6 +6,8 @@
 # at the slow corner with the long-life derates, plus a margin, and never
 # behind them. Any more advance only widens the clock skew.
 
+source $flow_dir/common/late_cells.tcl
+
 proc sram_clock_pins {} {
   global sram_masters
   set pins {}
@@ -577,17 +579,18 @@ proc routed_sram_clocks {} {
 }
 
 proc settle_routed_sram_clocks {rounds spef} {
-  global extraction_rules
+  global extraction_rules late_cell_wire_margin
   unset_dont_touch [get_cells *_sram_clock_*]
   set hung [routed_sram_clocks]
   for {set round 0} {$round <= $rounds} {incr round} {
     write_def [file rootname $spef].def
     extract_wires [file rootname $spef].def $spef
     set ::sram_clock_rewired {}
+    set snapshot [layout_snapshot]
     if {![retune_sram_clocks hung [expr {$round == $rounds}] 1]} {
       break
     }
-    detailed_placement
+    set changed [legalize_late_cells $snapshot]
     global_route -start_incremental
     foreach name [lsort -unique $::sram_clock_rewired] {
       set net [[ord::get_db_block] findNet $name]
@@ -595,6 +598,7 @@ proc settle_routed_sram_clocks {rounds spef} {
         odb::dbWire_destroy [$net getWire]
       }
     }
+    puts "sram clock: [unwire_nets_over $changed $late_cell_wire_margin 3] nets over the new chain cells unwired"
     global_route -end_incremental
     detailed_route_around_trunks -verbose 0
   }
@@ -774,11 +778,10 @@ proc route_clock_trunks {} {
   set tried {}
   foreach across $trunk_keep_outs {
     unwire_nets $open
-    if {[catch {route_open_trunks $open $across} pieces]} {
-      puts "clock trunks: left to the full route, $pieces"
-      set best ""
-      break
+    if {[catch {route_open_trunks $open $across} message]} {
+      error "clock trunks: the trunks alone did not route: $message"
     }
+    set pieces $message
     lappend tried "$across um: $pieces"
     if {$best eq "" || $pieces < [lindex $best 1]} {
       set best [list $across $pieces]
@@ -787,7 +790,7 @@ proc route_clock_trunks {} {
       break
     }
   }
-  if {$best ne "" && [lindex $best 0] != $across} {
+  if {[lindex $best 0] != $across} {
     unwire_nets $open
     route_open_trunks $open [lindex $best 0]
   }
@@ -828,14 +831,12 @@ proc detailed_route_around_trunks {args} {
   foreach net $held {
     $net clearSpecial
   }
-  # A cell that legalization moved under a held trunk can lose every access
-  # point (DRT-0073), as a repair buffer did in an ECO. The route is then run
-  # again with the trunks free, and the trunk listing shows what it cost.
-  if {$status && [string match *DRT-0073* $message]} {
-    puts "clock trunks: a pin under the held trunks has no access point, routed again with the trunks free"
-    set status [catch {detailed_route {*}$args} message]
-  }
+  # Routing again with the trunks free would take them off their layers, so
+  # a pin that the held trunks shut in stops the stage.
   if {$status} {
+    if {[regexp {No access point for (\S+)} $message -> pin]} {
+      error "clock trunks: $pin has no access point beside the held trunks: $message"
+    }
     error $message
   }
 }

@@ -25,6 +25,7 @@ foreach layer [array names layer_adjustment] {
 remove_fillers
 settle_trim_chains $clock_trim_rounds $build_dir/clock_trim.spef $build_dir/reports/route_clock_trim.rpt
 puts [exec cat $build_dir/reports/route_clock_trim.rpt]
+puts "clock trim: [open_rooms] room blockages removed"
 filler_placement $fill_cells
 global_connect
 

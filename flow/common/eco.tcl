@@ -168,10 +168,24 @@ proc repair_violator_nets {} {
       lappend frozen $net
     }
   }
+  # A kept port buffer on a violating net may be sized, not removed.
+  set port_buffers {}
+  foreach name $names {
+    set net [$block findNet $name]
+    set driver [expr {$net eq "NULL" ? "" : [driver_iterm $net]}]
+    if {$driver ne "" && [[$driver getInst] isDoNotTouch]
+        && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      [$driver getInst] setDoNotTouch 0
+      lappend port_buffers [$driver getInst]
+    }
+  }
   unset_case_analysis [get_ports {scan_en test_mode}]
   set status [catch {repair_design -slew_margin $slew_margin -cap_margin $cap_margin} message]
   foreach net $frozen {
     $net setDoNotTouch 0
+  }
+  foreach inst $port_buffers {
+    $inst setDoNotTouch 1
   }
   read_constraints {slow fast}
   if {$status} {

@@ -434,6 +434,20 @@ proc place_chain_in_room {name cells gap west {movable 1}} {
   seal_room $name $movable
 }
 
+# Once the chains are final the rooms give up their blockages, so that fill
+# closes every gap. Fill kept out of a room left gaps under a micron between
+# cells, which broke the n-well spacing rule (NW.b, run 028).
+proc open_rooms {} {
+  set count 0
+  foreach name [room_names] {
+    foreach blockage [room_blockages [room_box $name]] {
+      odb::dbBlockage_destroy $blockage
+      incr count
+    }
+  }
+  return $count
+}
+
 # Legalization among routed wires
 # Cells that were there before the edits keep their places, so that no pin
 # moves under wires routed to its old place, and new or changed cells keep

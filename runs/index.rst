@@ -271,3 +271,21 @@ and area is the cell and macro area with utilization of the core.
      - -
      - 0
      - 390,639 (32)
+   * - 028
+     - partition
+     - sign-off, release 1.2
+     - 0.013
+     - 0
+     - 0.151
+     - -
+     - 0
+     - 426,228 (65)
+   * - 028
+     - top
+     - sign-off, release 1.2
+     - 0.000
+     - 0
+     - 0.082
+     - -
+     - 0
+     - 404,785 (33)

@@ -231,3 +231,4 @@ clean:
 	rm -rf $(PARTITION) $(TOP)
 
 include checks.mk
+include eco/revision2.mk

@@ -25,7 +25,7 @@ test:
 	echo "layout stream exit $$layouts, function stream exit $$status"; \
 	test $$layouts -eq 0 -a $$status -eq 0
 
-test-functions: test-model test-setup test-rtl test-bench test-function
+test-functions: test-model test-setup test-rtl test-bench test-function test-revision2
 test-layouts: test-layout test-early test-route test-equivalence
 
 test-model:

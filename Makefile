@@ -232,3 +232,4 @@ clean:
 
 include checks.mk
 include eco/revision2.mk
+include eco/revision2_layout.mk

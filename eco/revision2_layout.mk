@@ -1,0 +1,66 @@
+# Revision 2 on the release top's routed database
+# Needs eco/revision2.mk for the patched copy of the sources.
+
+REVISION2_LIBS := $(SLOW_CELL_LIB) $(SLOW_SRAM_LIBS) $(PARTITION)/element_group_slow.lib
+
+.PHONY: eco-revision2 revision2-views
+
+eco-revision2: $(REVISION2)/final.odb $(REVISION2)/final.gds
+
+# Synthesis of the patched top
+# Same script, settings and partition view as the release top, so that the
+# comparison of the two sees only what the patch changed.
+$(REVISION2)/synth.v: $(REVISION2_SRC)/applied $(calib_engine_SDC) tools/synth.tcl $(PARTITION)/element_group_slow.lib
+	$(call synthesize,calib_engine,$(revision2_FILES),$(calib_engine_SDC),$@,element_group,$(PARTITION)/element_group_slow.lib)
+
+# Register inputs whose logic the patch changed, proved against the release
+# synthesis, with a witness of each difference
+$(REVISION2)/changed_points.json: $(TOP)/synth.v $(REVISION2)/synth.v tools/changed_points.py
+	python3 tools/changed_points.py --eqcheck '$(EQCHECK)' --golden $(TOP)/synth.v --candidate $(REVISION2)/synth.v \
+		--top calib_engine $(foreach lib,$(REVISION2_LIBS),--lib $(lib)) --clock clk_sample --clock clk_fabric \
+		--threads $(EQUIV_THREADS) --work $(REVISION2)/changed_points --out $@
+
+# Edits for the routed database: the changed cones of the patched synthesis,
+# cut wherever a routed net already carries the same function
+$(REVISION2)/patch.tcl: $(REVISION2)/changed_points.json $(TOP)/final.v $(TOP)/final.def eco/cone_patch.py
+	mkdir -p $(REVISION2)/reports
+	python3 eco/cone_patch.py --rectify --release $(TOP)/synth.v --patched $(REVISION2)/synth.v --routed $(TOP)/final.v \
+		--routed-def $(TOP)/final.def --changed $(REVISION2)/changed_points.json \
+		$(foreach lib,$(REVISION2_LIBS),--liberty $(lib)) --hold scan_en=0 --hold test_mode=0 \
+		--test-output 'scan_out*' --scope u_control_registers --tcl $@ --report $(REVISION2)/reports/patch.rpt
+
+# Layout
+revision2_env = env LEVEL=calib_engine BUILD_DIR=$(REVISION2) FLOW_DIR=$(FLOW) NETLIST=$(REVISION2)/synth.v \
+	SDC_FILE=$(calib_engine_SDC) PARTITION_DIR=$(PARTITION) EXTRACTOR='$(OPENROAD)' \
+	ECO_START_DIR=$(TOP) ECO_PATCH=$(REVISION2)/patch.tcl
+
+$(REVISION2)/final.odb $(REVISION2)/final.def $(REVISION2)/final.v &: $(TOP)/final.odb $(REVISION2)/patch.tcl \
+		eco/revision2.tcl eco/cone_edits.tcl $(FLOW_COMMON)
+	mkdir -p $(REVISION2)/logs
+	$(revision2_env) $(call layout,revision2,eco/revision2.tcl,eco)
+
+# GDS, merged as the release top's
+$(REVISION2)/final.gds: $(REVISION2)/final.def $(PARTITION)/final.gds $(FLOW)/common/gds_merge.py
+	$(KLAYOUT) -r $(FLOW)/common/gds_merge.py -rd def_file=$(REVISION2)/final.def \
+		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(PARTITION)/element_group.lef" \
+		-rd gds_files="$(CELL_GDS) $(SRAM_GDS) $(PARTITION)/final.gds" \
+		-rd map_file=$(GDS_MAP) -rd top=calib_engine -rd out=$@ > $(REVISION2)/logs/gds.log 2>&1 \
+		|| { tail -20 $(REVISION2)/logs/gds.log; false; }
+
+# Views, one corner a session, and the hand-off
+$(REVISION2)/calib_engine.lef: $(REVISION2)/final.odb $(FLOW)/common/views.tcl
+	$(revision2_env) VIEW=abstract CORNER=slow $(call layout,revision2,$(FLOW)/common/views.tcl,abstract)
+
+$(REVISION2)/calib_engine_%.lib: $(REVISION2)/final.odb $(FLOW)/common/views.tcl
+	$(revision2_env) VIEW=timing CORNER=$* $(call layout,revision2,$(FLOW)/common/views.tcl,timing_$*)
+
+REVISION2_HANDOFF := $(BUILD)/views/calib_engine_revision2
+
+revision2-views: $(REVISION2)/final.gds $(REVISION2)/calib_engine.lef $(foreach corner,slow typ fast,$(REVISION2)/calib_engine_$(corner).lib)
+	mkdir -p $(REVISION2_HANDOFF)
+	cp $(REVISION2)/final.gds $(REVISION2_HANDOFF)/calib_engine.gds
+	cp $(REVISION2)/final.v $(REVISION2_HANDOFF)/calib_engine.v
+	$(foreach corner,slow typ fast,cp $(REVISION2)/final_$(corner).spef $(REVISION2_HANDOFF)/calib_engine_$(corner).spef &&) true
+	cp $(REVISION2)/calib_engine.lef $(foreach corner,slow typ fast,$(REVISION2)/calib_engine_$(corner).lib) $(REVISION2_HANDOFF)/
+	cp constraints/calib_engine.func.sdc constraints/calib_engine.shift.sdc constraints/longlife.sdc \
+		constraints/clock_trunk_ndr.tcl $(REVISION2_HANDOFF)/

@@ -64,3 +64,36 @@ revision2-views: $(REVISION2)/final.gds $(REVISION2)/calib_engine.lef $(foreach 
 	cp $(REVISION2)/calib_engine.lef $(foreach corner,slow typ fast,$(REVISION2)/calib_engine_$(corner).lib) $(REVISION2_HANDOFF)/
 	cp constraints/calib_engine.func.sdc constraints/calib_engine.shift.sdc constraints/longlife.sdc \
 		constraints/clock_trunk_ndr.tcl $(REVISION2_HANDOFF)/
+
+# Revision 2, the ECO on the release top's routed database: the own checks
+# on the ECO'd top and its sign-off run, which make signoff adds after the
+# release's
+REVISION2_CHECK_ENV = env LEVEL=calib_engine BUILD_DIR=$(REVISION2) FLOW_DIR=$(FLOW) NETLIST=$(REVISION2)/synth.v \
+	SDC_FILE=$(calib_engine_SDC) PARTITION_DIR=$(PARTITION)
+
+.PHONY: own-checks-revision2 check-trunks-revision2 check-timing-revision2 signoff-revision2
+
+# Every check runs before the target fails.
+own-checks-revision2: eco-revision2
+	@status=0; \
+	$(LISTED) clock-trunks $(MAKE) check-trunks-revision2 || status=1; \
+	$(MAKE) check-timing-revision2 || status=1; \
+	bash scripts/scan_shift.sh --level calib_engine --netlist $(REVISION2)/final.v \
+		--report $(REVISION2)/reports/final_scan.rpt --work $(REVISION2)/checks/scan_shift || status=1; \
+	bash scripts/four_state_check.sh --rtl $(REVISION2_SRC)/rtl --work $(REVISION2)/checks/four_state || status=1; \
+	bash scripts/idle_power.sh --build $(BUILD) --netlist $(REVISION2)/final.v \
+		--work $(REVISION2)/checks/idle_power || status=1; \
+	exit $$status
+
+check-trunks-revision2: $(REVISION2)/final.odb
+	@status=0; $(call check_run,revision2,$(REVISION2_CHECK_ENV) $(LAYOUT_TCL) scripts/clock_trunks.tcl,clock_trunks) exit $$status
+
+check-timing-revision2: $(REVISION2)/final.odb
+	@status=0; $(foreach corner,slow fast,$(call check_run,revision2,\
+		$(REVISION2_CHECK_ENV) CORNER=$(corner) $(TIMER_TCL) scripts/clock_skew.tcl,clock_skew_$(corner))) \
+	$(foreach corner,slow fast,$(foreach mode,func shift,$(call check_run,revision2,\
+		$(REVISION2_CHECK_ENV) CORNER=$(corner) MODE=$(mode) $(TIMER_TCL) scripts/flat_timing.tcl,flat_timing_$(mode)_$(corner)))) \
+	exit $$status
+
+signoff-revision2: eco-revision2 revision2-views
+	$(SIGNOFF) run signoff/calib_engine_revision2.toml --out $(BUILD)/signoff/calib_engine_revision2

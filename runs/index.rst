@@ -289,3 +289,12 @@ and area is the cell and macro area with utilization of the core.
      - -
      - 0
      - 404,785 (33)
+   * - 029
+     - top, revision 2 ECO
+     - sign-off
+     - -0.244
+     - -0.246
+     - 0.081
+     - -
+     - 0
+     - -

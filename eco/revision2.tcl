@@ -27,6 +27,17 @@ foreach layer [array names layer_adjustment] {
   set_global_routing_layer_adjustment $layer $layer_adjustment($layer)
 }
 
+# Nets of the release with under 0.15 ns of setup or recovery slack, or a
+# slew over 75% of the 0.6 ns limit, keep their wires.
+set tight_nets [keep_tight_nets 0.15 0.75]
+puts "eco: [llength $tight_nets] nets of the release with little slack or a slew near the limit kept in place"
+# Beside the nets with under 0.05 ns, and the clocks of their registers, the
+# nets that run within 0.7 um for 2 um or more on the same layer keep their
+# wires too, so that their coupling stays as the release had it.
+set tightest [tightest_nets 0.05]
+set neighbour_nets [keep_neighbours_of_tight_nets $tightest 0.7 2.0]
+puts "eco: [llength $neighbour_nets] nets beside the tightest paths kept in place"
+
 # Patch
 source $::env(ECO_PATCH)
 set snapshot [layout_snapshot]
@@ -64,7 +75,7 @@ puts [format "eco: new cells legalized, longest move %.1f um" $longest]
 set eco_wire_margin 1.0
 set eco_pin_level 2
 set moved_fill_removed {}
-clear_new_cells_of_wires [cells_since $snapshot] $eco_wire_margin $eco_pin_level 40
+clear_new_cells_of_wires [cells_since $snapshot] $eco_wire_margin $eco_pin_level 40 80
 
 # Repair of the patch
 # The repairs run on the new cells and on the nets that the patch touched,
@@ -117,8 +128,11 @@ proc route_patch {round_snapshot round_terminals round_wires start_snapshot roun
       lappend new_cells $inst
     }
   }
-  clear_new_cells_of_wires $new_cells $eco_wire_margin $eco_pin_level $eco_clear_reach
+  clear_new_cells_of_wires $new_cells $eco_wire_margin $eco_pin_level $eco_clear_reach 40
   set near [unwire_nets_near [cells_changed_since $round_snapshot] $eco_wire_margin $eco_pin_level]
+  # The tracks beside the tightest nets stay free for this route.
+  set obstructions [block_tracks_beside $::tightest 1.0]
+  puts "eco: round $round, [llength $obstructions] stretches of track beside the tightest nets blocked"
   global_route -end_incremental
 
   # Antenna diodes join the touched nets like the patch's own cells.
@@ -138,6 +152,7 @@ proc route_patch {round_snapshot round_terminals round_wires start_snapshot roun
       -droute_time_limit $route_time_limit -verbose 1
   } message]
   release_special $held
+  remove_obstructions $obstructions
   if {$status} {
     write_db $build_dir/eco_route_failed.odb
     error $message
@@ -154,6 +169,11 @@ proc route_patch {round_snapshot round_terminals round_wires start_snapshot roun
 # setup margin than the release ECO, and a later round repairs on the
 # extracted wires whatever the patch still misses there.
 repair_patch $snapshot $snapshot $lost_loads 0.1 $build_dir/reports/eco_repair_placement.rpt
+set resized_cells {}
+# Setup and recovery ends of the release that the patch's neighbours bring
+# under this margin at the router's timer have their cells sized up in
+# place; sign-off's extraction read such paths up to 0.015 ns slower.
+set eco_end_margin 0.025
 set rerouted [route_patch $snapshot $start_terminals $start_wires $snapshot 1]
 set rounds 1
 for {set round 2} {$round <= 3} {incr round} {
@@ -161,6 +181,10 @@ for {set round 2} {$round <= 3} {incr round} {
   extract_wires $build_dir/eco_round[expr {$round - 1}].def $build_dir/eco_round[expr {$round - 1}].spef
   report_stage eco_round[expr {$round - 1}]
   set misses [patch_misses $start_figures]
+  set short [llength [margin_ends 50 $eco_end_margin]]
+  if {$short} {
+    lappend misses "$short ends under [format %.3f $eco_end_margin] ns"
+  }
   if {![llength $misses]} {
     break
   }
@@ -169,9 +193,17 @@ for {set round 2} {$round <= 3} {incr round} {
   set round_terminals [net_terminals]
   set round_wires [wire_fingerprints]
   global_route -start_incremental
+  if {[string match "*setup*" $misses] || [string match "*ends under*" $misses]} {
+    set sized [size_cells_on_misses $snapshot 20 $eco_end_margin]
+    lappend resized_cells {*}$sized
+    puts "eco: [llength $sized] cells of the release on missed paths sized up in place: [join [lmap item $sized {join $item { }}] {, }]"
+  }
   repair_patch $snapshot $round_snapshot $lost_loads $eco_setup_margin $build_dir/reports/eco_repair_placement_$round.rpt
   lappend rerouted {*}[route_patch $round_snapshot $round_terminals $round_wires $snapshot $round]
   set rounds $round
+}
+foreach item $resized_cells {
+  [[ord::get_db_block] findInst [lindex $item 0]] setPlacementStatus PLACED
 }
 check_placement -verbose
 
@@ -223,6 +255,7 @@ foreach name $rewired {
 set figures [list \
   cells_added $added \
   cells_removed [llength $removed] \
+  cells_resized [llength $resized_cells] \
   nets_rerouted [llength $rewired] \
   nets_unwired [llength [lsort -unique $rerouted]] \
   nets_unwired_touched [dict size $touched_names] \
@@ -244,6 +277,16 @@ foreach name [lsort $rewired] {
 close $channel
 set channel [open $build_dir/reports/eco_removed_cells.rpt w]
 puts $channel [join [lsort $removed] \n]
+close $channel
+set channel [open $build_dir/reports/eco_resized_cells.rpt w]
+foreach item $resized_cells {
+  puts $channel [join $item " "]
+}
+close $channel
+set channel [open $build_dir/reports/eco_added_cells.rpt w]
+foreach inst [cells_since $snapshot] {
+  puts $channel "[$inst getName] [[$inst getMaster] getName]"
+}
 close $channel
 
 source $flow_dir/common/finish.tcl

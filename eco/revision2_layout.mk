@@ -20,12 +20,37 @@ $(REVISION2)/changed_points.json: $(TOP)/synth.v $(REVISION2)/synth.v tools/chan
 		--top calib_engine $(foreach lib,$(REVISION2_LIBS),--lib $(lib)) --clock clk_sample --clock clk_fabric \
 		--threads $(EQUIV_THREADS) --work $(REVISION2)/changed_points --out $@
 
+# Latest arrival of each net of the release top at the slow corner, from its
+# extracted wires
+$(REVISION2)/release_arrivals.txt: $(TOP)/final.odb eco/net_arrivals.tcl
+	mkdir -p $(REVISION2)/logs
+	env LEVEL=calib_engine BUILD_DIR=$(REVISION2) FLOW_DIR=$(FLOW) NETLIST=$(TOP)/synth.v SDC_FILE=$(calib_engine_SDC) \
+		PARTITION_DIR=$(PARTITION) CORNER=slow ARRIVAL_DIR=$(TOP) ARRIVALS_OUT=$@ \
+		$(call layout,revision2,eco/net_arrivals.tcl,release_arrivals)
+
 # Edits for the routed database: the changed cones of the patched synthesis,
-# cut wherever a routed net already carries the same function
-$(REVISION2)/patch.tcl: $(REVISION2)/changed_points.json $(TOP)/final.v $(TOP)/final.def eco/cone_patch.py
+# cut wherever a routed net already carries the same function and arrives
+# early enough for the gates behind it: at the slow corner, its arrival and
+# 0.35 ns a gate up to the register within 9.0 ns, where the registers of
+# the sample clock need their data by about 9.5 ns (6.667 ns period, 3.0 ns
+# of clock latency at the capture, less uncertainty and setup time)
+REVISION2_BUDGET_NS := 9.0
+REVISION2_LEVEL_NS  := 0.35
+# A reused net takes a new load only with 0.3 ns of setup slack on its own
+# paths, and only from a driver within 700 um of the registers that it is to
+# feed. With limits of 200 to 450 um, no product of layout nets matched the
+# error flag's new clear, and the patch fell back to a copy of 28 gates or
+# more behind nets that arrive late.
+REVISION2_MIN_SLACK_NS := 0.3
+REVISION2_FARTHEST_UM  := 700
+
+$(REVISION2)/patch.tcl: $(REVISION2)/changed_points.json $(TOP)/final.v $(TOP)/final.def $(REVISION2)/release_arrivals.txt \
+		eco/cone_patch.py
 	mkdir -p $(REVISION2)/reports
 	python3 eco/cone_patch.py --rectify --release $(TOP)/synth.v --patched $(REVISION2)/synth.v --routed $(TOP)/final.v \
 		--routed-def $(TOP)/final.def --changed $(REVISION2)/changed_points.json \
+		--arrivals $(REVISION2)/release_arrivals.txt --budget-ns $(REVISION2_BUDGET_NS) --level-ns $(REVISION2_LEVEL_NS) \
+		--min-slack-ns $(REVISION2_MIN_SLACK_NS) --farthest-driver $(REVISION2_FARTHEST_UM) --factor-flips \
 		$(foreach lib,$(REVISION2_LIBS),--liberty $(lib)) --hold scan_en=0 --hold test_mode=0 \
 		--test-output 'scan_out*' --scope u_control_registers --tcl $@ --report $(REVISION2)/reports/patch.rpt
 
@@ -46,6 +71,17 @@ $(REVISION2)/final.gds: $(REVISION2)/final.def $(PARTITION)/final.gds $(FLOW)/co
 		-rd gds_files="$(CELL_GDS) $(SRAM_GDS) $(PARTITION)/final.gds" \
 		-rd map_file=$(GDS_MAP) -rd top=calib_engine -rd out=$@ > $(REVISION2)/logs/gds.log 2>&1 \
 		|| { tail -20 $(REVISION2)/logs/gds.log; false; }
+
+# Picture of the ECO's area, the new cells highlighted
+$(REVISION2)/revision2_area.png: $(REVISION2)/final.def eco/revision2_picture.tcl
+	awk '{print $$1}' $(REVISION2)/reports/eco_added_cells.rpt > $(REVISION2)/reports/eco_added_names.txt
+	$(revision2_env) PICTURE_DEF=$(REVISION2)/final.def NEW_CELLS=$(REVISION2)/reports/eco_added_names.txt \
+		IMAGE=$@ IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui eco/revision2_picture.tcl \
+		> $(REVISION2)/logs/picture.log 2>&1 || { tail -20 $(REVISION2)/logs/picture.log; false; }
+
+# The picture as committed under doc/images
+doc/images/calib_engine_revision2_area.png: $(REVISION2)/revision2_area.png
+	cp $< $@
 
 # Views, one corner a session, and the hand-off
 $(REVISION2)/calib_engine.lef: $(REVISION2)/final.odb $(FLOW)/common/views.tcl
@@ -81,7 +117,7 @@ own-checks-revision2: eco-revision2
 	bash scripts/scan_shift.sh --level calib_engine --netlist $(REVISION2)/final.v \
 		--report $(REVISION2)/reports/final_scan.rpt --work $(REVISION2)/checks/scan_shift || status=1; \
 	bash scripts/four_state_check.sh --rtl $(REVISION2_SRC)/rtl --work $(REVISION2)/checks/four_state || status=1; \
-	bash scripts/idle_power.sh --build $(BUILD) --netlist $(REVISION2)/final.v \
+	bash scripts/idle_power.sh --build $(BUILD) --top-layout $(REVISION2) --netlist $(REVISION2)/final.v \
 		--work $(REVISION2)/checks/idle_power || status=1; \
 	exit $$status
 

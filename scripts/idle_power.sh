@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
 # Idle power ratio of the whole block, from a busy and an idle window of one top-level run
 #   scripts/idle_power.sh [--build DIR] [--netlist FILE] [--partition-netlist FILE]
-#     [--figures LOG] [--activity DIR] [--limit RATIO] [--seed N] [--work DIR]
+#     [--top-layout DIR] [--figures LOG] [--activity DIR] [--limit RATIO] [--seed N] [--work DIR]
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build
 netlist=""
 partition_netlist=""
+top_layout=""
 figures_log=""
 activity_dir=""
 limit=0.15
@@ -31,6 +32,7 @@ while [ $# -gt 0 ]; do
     --build) build=$2; shift 2 ;;
     --netlist) netlist=$2; shift 2 ;;
     --partition-netlist) partition_netlist=$2; shift 2 ;;
+    --top-layout) top_layout=$2; shift 2 ;;
     --figures) figures_log=$2; shift 2 ;;
     --activity) activity_dir=$2; shift 2 ;;
     --limit) limit=$2; shift 2 ;;
@@ -53,7 +55,9 @@ scope=calib_engine_tb.dut
 bench_files=("$root/tb/calib_tb_pkg.sv" "$root/tb/calib_port_checks.sv" "$root/tb/calib_activity_checks.sv"
   "$root/tb/calib_activity_binds.sv" "$root/tb/calib_engine_tb.sv")
 plusargs=(+test=workload +seed="$seed" +activity +period_ns=6.667)
-top_layout=$build/$top
+# The top's layout folder gives its SPEF and SDC: the release's by default,
+# or an ECO's, whose netlist then comes from the same folder.
+top_layout=${top_layout:-$build/$top}
 partition_layout=$build/$partition
 netlist=${netlist:-$top_layout/final.v}
 partition_netlist=${partition_netlist:-$partition_layout/final.v}

@@ -21,11 +21,12 @@ gds = "build/revision2/final.gds"
 # Release 1.2's routed top is the start. The patch adds cells beside the
 # register block and routes only the nets it touched, so the pins, the
 # outline, the clock tree and every start cell's place stay as they were.
+# The patch removes no cell: each changed register input is rectified by a
+# gate after its old logic, which stays. Cells of the release that the ECO
+# sizes up stay where they stand and are counted as cells_resized.
 [frozen]
 start = "build/calib_engine/final.def"
 keep = ["pins", "outline", "clock_tree", "placement"]
-except = ["_10035_"]
-reason = "_10035_ is the old enable of the statistics counters' clock gate, which the patch replaces and which is then removed as dead logic"
 
 # Size of the change, set from the patch before the layout ran: 77 new
 # cells, and 222 nets that the patch touches (77 new, 93 existing nets that

@@ -453,6 +453,15 @@ be able to read. In the table, ``LEVEL`` stands for ``calib_engine`` or
      - Every corner. The fast corner's further early derate applies where
        the session's role is ``fast``
 
+Release 1.3 is release 1.2 with the revision 2 ECO at the top (*Avens-CAL
+interface*, *Revision 2: counter clear*). Its top views come from the ECO's
+layout, with the same files and corners as above, in
+``build/views/calib_engine_revision2`` (``make revision2-views``). The
+partition is untouched, so its views are release 1.2's. The ECO keeps the
+top's pins, outline and clock tree, so a floorplan or clock plan made for
+release 1.2 holds. Only the top's GDS, netlist, parasitics and timing models
+change.
+
 The netlist with supply pins (``final_pg.v``) and the constraints as the flow
 resolved them after the tree (``final.sdc``) stay in each level's build
 folder, and sign-off writes its own parasitics of each corner under

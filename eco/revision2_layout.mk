@@ -76,7 +76,7 @@ $(REVISION2)/final.gds: $(REVISION2)/final.def $(PARTITION)/final.gds $(FLOW)/co
 $(REVISION2)/revision2_area.png: $(REVISION2)/final.def eco/revision2_picture.tcl
 	awk '{print $$1}' $(REVISION2)/reports/eco_added_cells.rpt > $(REVISION2)/reports/eco_added_names.txt
 	$(revision2_env) PICTURE_DEF=$(REVISION2)/final.def NEW_CELLS=$(REVISION2)/reports/eco_added_names.txt \
-		IMAGE=$@ IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui eco/revision2_picture.tcl \
+		IMAGE=$@ IMAGE_WIDTH=500 QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui eco/revision2_picture.tcl \
 		> $(REVISION2)/logs/picture.log 2>&1 || { tail -20 $(REVISION2)/logs/picture.log; false; }
 
 # The picture as committed under doc/images

@@ -298,3 +298,30 @@ and area is the cell and macro area with utilization of the core.
      - -
      - 0
      - -
+   * - 030
+     - partition
+     - sign-off, release 1.3 (as 028)
+     - 0.013
+     - 0
+     - 0.151
+     - -
+     - 0
+     - 426,228 (65)
+   * - 030
+     - top, release 1.2
+     - sign-off (as 028)
+     - 0.000
+     - 0
+     - 0.082
+     - -
+     - 0
+     - 404,785 (33)
+   * - 030
+     - top, revision 2 ECO
+     - sign-off, release 1.3
+     - 0.000
+     - 0
+     - 0.080
+     - -
+     - 0
+     - 405,439 (33)

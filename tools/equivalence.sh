@@ -95,5 +95,14 @@ status=0
   ${EQCHECK:-eqcheck} --config job.yaml > logs/eqcheck.out 2>&1 || status=$?
 grep -E 'Verdict|diagnosis' logs/eqcheck.out | cut -c1-400 || true
 cat logs/usage.txt
-echo "equivalence: $level exit $status"
+
+# Verdict
+# eqcheck exits 2 for no answer for any reason, so the last line says whether
+# the wall budget ran out. A listed miss names this line, not the exit alone.
+verdict_line=$(grep -E 'Verdict: [A-Z]+ ' logs/eqcheck.out | tail -1 || true)
+verdict=$(sed -E 's/.*Verdict: ([A-Z]+) .*/\1/' <<< "$verdict_line")
+if [ "$verdict" = INCONCLUSIVE ] && [[ $verdict_line == *budget-exhausted* ]]; then
+  verdict="$verdict at a budget of $budget s"
+fi
+echo "equivalence: ${verdict:-no verdict from eqcheck}, $level exit $status"
 exit "$status"

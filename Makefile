@@ -24,7 +24,7 @@ SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
 RTL_DIR ?= rtl
 PARTITION_MODULES := calib_pkg sync_2ff reset_sync clock_gate lockup_latch sram_2p_256x32 sram_1p_256x64 \
 	sram_1p_256x32 code_generator lane_corrector lane_despreader lms_updater element_group
-TOP_MODULES := $(PARTITION_MODULES) beam_integrator reference_former sequencer control_registers \
+TOP_MODULES := $(PARTITION_MODULES) beam_integrator reference_former sequencer revision_id control_registers \
 	register_bridge ahb_slave calib_engine
 element_group_FILES ?= $(foreach m,$(PARTITION_MODULES),$(RTL_DIR)/$(m).sv)
 calib_engine_FILES  ?= $(foreach m,$(TOP_MODULES),$(RTL_DIR)/$(m).sv)
@@ -231,5 +231,3 @@ clean:
 	rm -rf $(PARTITION) $(TOP)
 
 include checks.mk
-include eco/revision2.mk
-include eco/revision2_layout.mk

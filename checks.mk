@@ -25,7 +25,7 @@ test:
 	echo "layout stream exit $$layouts, function stream exit $$status"; \
 	test $$layouts -eq 0 -a $$status -eq 0
 
-test-functions: test-model test-setup test-rtl test-bench test-function test-revision2
+test-functions: test-model test-setup test-rtl test-bench test-function
 test-layouts: test-layout test-early test-route test-equivalence
 
 test-model:
@@ -130,7 +130,7 @@ check-routed-cases: $(PARTITION)/final.odb $(TOP)/final.odb
 # runs/signoff.csv, the record that the next run of a layout is compared with.
 SIGNOFF_RECORD ?= --record
 
-signoff: gds views own-checks signoff-levels own-checks-revision2 signoff-revision2
+signoff: gds views own-checks signoff-levels
 
 signoff-levels: gds views
 	@status=0; $(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(level) || status=1;) \

@@ -34,6 +34,7 @@
       "rtl/beam_integrator.sv",
       "rtl/reference_former.sv",
       "rtl/sequencer.sv",
+      "rtl/revision_id.sv",
       "rtl/control_registers.sv",
       "rtl/register_bridge.sv",
       "rtl/ahb_slave.sv",

@@ -46,7 +46,7 @@ models=(
 sources=()
 for module in sync_2ff reset_sync clock_gate lockup_latch sram_2p_256x32 sram_1p_256x64 sram_1p_256x32 \
     code_generator lane_corrector lane_despreader lms_updater element_group \
-    beam_integrator reference_former sequencer control_registers register_bridge ahb_slave calib_engine; do
+    beam_integrator reference_former sequencer revision_id control_registers register_bridge ahb_slave calib_engine; do
   sources+=("$rtl_dir/$module.sv")
 done
 

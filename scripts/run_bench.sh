@@ -8,7 +8,8 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 runs_all=(workload converge model_case reset_sample reset_fabric breaks midperiod posted_read overflow collide registers lanes
-          adjacent_periods_cut adjacent_periods_swept reset_sample_broadcast reset_sample_posted_read reset_fabric_broadcast)
+          adjacent_periods_cut adjacent_periods_swept reset_sample_broadcast reset_sample_posted_read reset_fabric_broadcast
+          count_clear count_clear_race count_clear_reset_sample count_clear_reset_fabric)
 seed=1
 jobs=4
 use_verilator=1
@@ -47,6 +48,7 @@ files=$build/files.f
   echo tb/calib_activity_binds.sv
   echo tb/calib_engine_tb.sv
   echo tb/calib_rank_probes.sv
+  echo tb/calib_count_probes.sv
   ls "$rtl"/*.sv
   for macro in RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
                RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal; do

@@ -1,6 +1,7 @@
 # Checks: the test command of CI, the project's own scripts and sign-off
-# A check whose key is listed in signoff/pending may fail without stopping make
-# (scripts/listed.sh); every other failure stops it.
+# A check whose key is listed in signoff/pending may fail without stopping make,
+# but only with the exit status and verdict that its row names (scripts/listed.sh).
+# Every other failure stops it.
 
 SIGNOFF ?= signoff
 LEVELS  := element_group calib_engine
@@ -37,6 +38,7 @@ test-setup:
 test-rtl:
 	bash scripts/lanes_check.sh
 	bash scripts/four_state_check.sh
+	bash tests/cases/listed/run_cases.sh
 
 test-bench:
 	bash scripts/run_bench.sh
@@ -59,9 +61,11 @@ test-early: place
 test-route: finish
 	$(foreach level,$(LEVELS),python3 scripts/route_gate.py $(level) &&) true
 
-test-equivalence: finish
+# The top's proof runs directly rather than through make, so that its own exit
+# status reaches scripts/listed.sh.
+test-equivalence: finish $(TOP)/final.def $(PARTITION)/element_group_slow.lib
 	$(MAKE) equivalence-element_group
-	$(LISTED) equivalence-calib_engine $(MAKE) equivalence-calib_engine
+	$(LISTED) equivalence-calib_engine $(prove_calib_engine)
 
 # Equivalence of each level's last netlist with the RTL
 equivalence: equivalence-element_group equivalence-calib_engine
@@ -69,15 +73,19 @@ equivalence: equivalence-element_group equivalence-calib_engine
 equivalence-element_group: $(PARTITION)/final.def
 	$(call prove_equivalence,element_group,$(element_group_FILES),$(element_group_SDC),,,clk_sample)
 
+prove_calib_engine = $(call prove_equivalence,calib_engine,$(calib_engine_FILES),$(calib_engine_SDC),element_group,$(PARTITION)/element_group_slow.lib,clk_sample clk_fabric)
+
 equivalence-calib_engine: $(TOP)/final.def $(PARTITION)/element_group_slow.lib
-	$(call prove_equivalence,calib_engine,$(calib_engine_FILES),$(calib_engine_SDC),element_group,$(PARTITION)/element_group_slow.lib,clk_sample clk_fabric)
+	$(prove_calib_engine)
 
 # Own checks of the routed levels
 # $(call check_run,LEVEL,COMMAND,LOG) runs one check and shows its last line.
 check_run = { $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 || status=1; tail -1 $(BUILD)/$(1)/logs/$(3).log; };
 
+# The trunk listing runs directly, once for each level, for the same reason.
 own-checks: finish
-	$(LISTED) clock-trunks $(MAKE) check-trunks
+	@status=0; $(foreach level,$(LEVELS),$(LISTED) --log $(BUILD)/$(level)/logs/clock_trunks.log clock-trunks \
+		$(call stage_env,$(level)) $(LAYOUT_TCL) scripts/clock_trunks.tcl || status=1;) exit $$status
 	$(MAKE) trunks-by-stage
 	$(LISTED) utilization $(MAKE) check-utilization
 	$(LISTED) flat-timing $(MAKE) check-flat-timing

@@ -15,9 +15,10 @@ set rule_file [file join [file dirname $::env(SDC_FILE)] clock_trunk_ndr.tcl]
 # off the trunk track, and narrows the wire over the pin.
 set stack_reach 0.7
 
+# A listing that cannot run exits apart from one that finds violations.
 proc fail {message} {
   puts "clock trunks: FAIL, $message"
-  exit 1
+  exit 3
 }
 
 foreach path [list $database $rule_file $::env(SDC_FILE)] {

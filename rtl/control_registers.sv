@@ -90,6 +90,7 @@ module control_registers #(
   logic [15:0] measured_count;
   logic [15:0] cancelled_count;
   logic [15:0] sweep_count;
+  logic [7:0]  revision;
   logic        win_pending;
   logic        win_done;
   logic        win_target;
@@ -319,8 +320,6 @@ module control_registers #(
   );
 
   // Revision field of ID, from tie cells that metal selects
-  logic [7:0] revision;
-
   revision_id #(
     .VALUE (REVISION)
   ) u_revision (

@@ -217,6 +217,15 @@ doc/images/calib_engine_placed.png: $(TOP)/place.odb $(FLOW)/picture.tcl
 	mkdir -p $(@D)
 	$(call stage_env,calib_engine) IMAGE=$@ IMAGE_WIDTH=600 $(OPENROAD) $(FLOW)/picture.tcl > $(TOP)/logs/doc_picture.log 2>&1
 
+# Spares and revision cells highlighted on each routed level
+define spares_picture
+doc/images/$(1)_spares.png: $(BUILD)/$(1)/final.def $(FLOW)/spares_picture.tcl
+	mkdir -p $$(@D)
+	$$(call stage_env,$(1)) IMAGE=$$@ IMAGE_WIDTH=900 $(OPENROAD) -gui $(FLOW)/spares_picture.tcl \
+		> $(BUILD)/$(1)/logs/spares_picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/spares_picture.log; false; }
+endef
+$(foreach level,element_group calib_engine,$(eval $(call spares_picture,$(level))))
+
 # Floorplan check of the placed levels
 # Both levels are checked before the target fails.
 check-floorplan: $(PARTITION)/place.odb $(TOP)/place.odb

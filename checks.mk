@@ -10,7 +10,8 @@ LISTED  := bash scripts/listed.sh
 .PHONY: test test-functions test-layouts test-model test-setup test-rtl test-bench test-function test-layout test-early \
 	test-route test-equivalence equivalence equivalence-element_group equivalence-calib_engine \
 	own-checks check-trunks trunks-by-stage check-utilization check-flat-timing check-clock-skew check-scan \
-	check-idle-power check-routed-cases signoff signoff-levels
+	check-idle-power check-routed-cases signoff signoff-levels check-drop-in \
+	check-spares check-revision-cells check-spare-cases prove-revision-flip
 
 # CI
 # Two streams side by side, so that CI stays within its half hour: the
@@ -92,6 +93,7 @@ own-checks: finish
 	$(LISTED) clock-skew $(MAKE) check-clock-skew
 	$(LISTED) scan-shift $(MAKE) check-scan
 	$(LISTED) idle-power $(MAKE) check-idle-power
+	$(MAKE) check-spares check-revision-cells
 
 check-trunks: $(PARTITION)/final.odb $(TOP)/final.odb
 	@status=0; $(foreach level,$(LEVELS),$(call check_run,$(level),\
@@ -144,3 +146,39 @@ signoff-levels: gds views
 	@status=0; $(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(level) || status=1;) \
 		exit $$status
 
+
+# Drop-in against an earlier release: the abstracts of both levels and the
+# places of their macros, compared with that release's views and layouts
+# (EARLIER_BUILD, a build folder of the earlier release's commit)
+EARLIER_BUILD ?=
+check-drop-in: $(PARTITION)/element_group.lef $(TOP)/calib_engine.lef
+	@test -n "$(EARLIER_BUILD)" || { echo "drop-in: FAIL, no EARLIER_BUILD given"; exit 2; }
+	@status=0; $(foreach level,$(LEVELS),python3 scripts/lef_compare.py $(EARLIER_BUILD)/$(level)/$(level).lef \
+		$(BUILD)/$(level)/$(level).lef --earlier-def $(EARLIER_BUILD)/$(level)/final.def \
+		--current-def $(BUILD)/$(level)/final.def || status=1;) exit $$status
+
+# Spare cells and the revision cells
+
+# Spare cells of each level, against the group list that placement wrote
+check-spares: $(PARTITION)/final.odb $(TOP)/final.odb
+	@status=0; $(foreach level,$(LEVELS),$(call check_run,$(level),\
+		$(call stage_env,$(level)) $(LAYOUT_TCL) scripts/spare_check.tcl,spare_check)) exit $$status
+
+check-revision-cells: $(TOP)/final.odb
+	@status=0; $(call check_run,calib_engine,$(call stage_env,calib_engine) $(LAYOUT_TCL) scripts/revision_check.tcl,revision_check) exit $$status
+
+# Damaged copies of both levels, each of which the spare or revision check must fail
+check-spare-cases: $(PARTITION)/final.odb $(TOP)/final.odb
+	env LAYOUT_TCL="$(LAYOUT_TCL)" BUILD=$(BUILD) bash tests/cases/spares/run_cases.sh
+
+# The top's final netlist with every revision bit moved to its other tie cell,
+# proved against the RTL with the complement value. The proof runs outside CI,
+# so it gets a longer budget than the top's own proof, which ends undecided at
+# 1200 s.
+REVISION_FLIP := $(TOP)/revision_flip
+REVISION_FLIP_BUDGET_S ?= 3600
+prove-revision-flip: EQUIV_BUDGET_S = $(REVISION_FLIP_BUDGET_S)
+prove-revision-flip: $(TOP)/final.def $(PARTITION)/element_group_slow.lib
+	python3 scripts/flip_revision.py $(TOP)/final.v --rtl $(RTL_DIR) --out $(REVISION_FLIP)
+	EQUIV_NETLIST=$(REVISION_FLIP)/final.v EQUIV_WORK=$(REVISION_FLIP)/equivalence \
+	$(call prove_equivalence,calib_engine,$(patsubst $(RTL_DIR)/%,$(REVISION_FLIP)/rtl/%,$(calib_engine_FILES)),$(calib_engine_SDC),element_group,$(PARTITION)/element_group_slow.lib,clk_sample clk_fabric)

@@ -118,6 +118,49 @@ array set place_densities {
   calib_engine  0.60
 }
 set place_density $place_densities($level)
+
+# Spare cells
+# A group is 12 gates and a scan flop in one row, with four tie cells that
+# tie their 26 inputs low, seven to a tie under the kit's fanout limit of 8.
+# Each level's control units get rings of groups, and a grid over the rest
+# of the core brings the spare gates and flops to about 2% of the level's
+# cells (33,377 in the partition and 23,600 at the top in release 1.3).
+set spare_group_masters {
+  sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1
+  sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_2 sg13g2_buf_8
+  sg13g2_sdfrbpq_1
+}
+set spare_tie_master  sg13g2_tielo
+set spare_tie_count   4
+set spare_tie_fanout  7
+set spare_clearance   2.88
+# At the top a ring of 90 um put groups among the register block's own
+# registers, and its decode paths came out 0.8 ns short, so the top's rings
+# lie further out, still within 200 um of the units that they serve.
+array set spare_ring_radii {
+  element_group 90.0
+  calib_engine  140.0
+}
+set spare_ring_radius $spare_ring_radii($level)
+set spare_clock_port  clk_sample
+set spare_report      $build_dir/reports/spares.rpt
+array set spare_grid_groups {
+  element_group 43
+  calib_engine  27
+}
+set revision_cell_pattern {*u_revision.g_bit*.u_*}
+# Boxes (um) that a level keeps free of spares, and the depth of the band
+# along every memory's pin face that gets none. At the top, grid groups in
+# the rows under the chip-integral memories pushed their read capture
+# registers away and a read path came out 0.11 ns short. In the partition the
+# band moved the grid into the lanes' logic in the middle of the band between
+# the memory rows, and four read paths came out short, so it has none.
+set spare_keepouts {}
+array set spare_pin_bands {
+  element_group 0.0
+  calib_engine  30.0
+}
+set spare_pin_band $spare_pin_bands($level)
 set slew_margin   10
 set cap_margin    10
 # Metal2 carries the cells' pins, so global routing keeps most of it free.
@@ -156,7 +199,10 @@ set cts_cluster_size   6
 set cts_cluster_diameter 60
 # Routing and the memory clock drivers added up to 0.01 ns to trunk slews
 # built to the constraints' 0.35 ns, so the tree is built to a lower aim.
-set cts_slew_target    0.30
+# With the spare flops among its sinks, the partition's tree built to 0.30 ns
+# came out with a 2 mm root net at 0.40 ns once routed; at 0.25 the builder
+# buffers it.
+set cts_slew_target    0.25
 # Smallest drive of a trunk net's driver. At the top the register block's
 # gated branch runs the length of the east column, and its one- and two-fold
 # inverters came out 0.1 ns over the clock slew limit once routed, and 0.3 ns
@@ -166,6 +212,9 @@ array set trunk_min_drives {
   calib_engine  4
 }
 set trunk_min_drive $trunk_min_drives($level)
+# Drive of a trunk net's driver by the net's span (um): at least 8 from 600 um
+# and 16 from 1,500 um
+set long_trunk_drives {600.0 8 1500.0 16}
 # In the partition 0.1 ns left 0.06 ns of hold misses on scan paths at
 # sign-off's fast corner, which times early data on 0.88 of the extracted
 # capacitance. At the top the extra hold buffers crowded the east column
@@ -188,6 +237,9 @@ set eco_slew_margin 25
 # by a few ps on the same parasitics (-0.004 ns in sign-off on a path the
 # ECO left at 0).
 set eco_setup_margin 0.03
+# Rounds of repair on wires extracted anew. With the spares the partition
+# still missed setup by 0.03 ns on a broadcast input after two.
+set eco_rounds 3
 # At the top, nets with less setup slack than this keep their wires through
 # the ECO. A detour of a long net in the column cost up to 3 ns, so a margin
 # that a small detour could eat is not enough. The partition's ECO repairs
@@ -228,6 +280,9 @@ set trim_column_rows 6
 # again after the chain. Held signal wires on Metal4 and Metal5 over a chain
 # left its via stacks no landing, and the router stepped aside on Metal3.
 set trim_wire_margin 1.5
+# Signal wires this close (um) to the cells of a trunk that came out off its
+# layers are routed again after it.
+set trunk_clear_margin 1.5
 set clock_trim_drivers {
   sg13g2_buf_4                                            0.18
   {sg13g2_buf_4 sg13g2_buf_16}                            0.28

@@ -274,9 +274,50 @@ proc load_centroid {inst} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-foreach {group pattern slots} {
-  release_west release_west_q* west_slots
-  release_east release_east_q* east_slots
+# The east release resets the injection registers at the column's top and
+# the beam's valid register at its foot. At their mean place it sat among the
+# first, 2.3 mm of wire from the second, which then missed recovery by
+# 0.25 ns behind a chain of 30 buffers, so its target is the middle of its
+# registers' bounding box instead.
+proc load_middle {inst} {
+  set box {}
+  set nets [list [[$inst findITerm Q] getNet] 0]
+  while {[llength $nets]} {
+    set nets [lassign $nets net depth]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set cell [$iterm getInst]
+      if {[[$cell getMaster] isSequential]} {
+        if {![$cell isPlaced]} {
+          continue
+        }
+        lassign [inst_center $cell] x y
+        if {![llength $box]} {
+          set box [list $x $y $x $y]
+        }
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+      } elseif {$depth < 3} {
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet] [expr {$depth + 1}]
+          }
+        }
+      }
+    }
+  }
+  if {![llength $box]} {
+    error "place: [plain_name $inst] resets no register"
+  }
+  lassign $box x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+foreach {group pattern slots target} {
+  release_west release_west_q* west_slots load_centroid
+  release_east release_east_q* east_slots load_middle
 } {
   set registers [registers_matching [list $pattern]]
   if {![llength $registers]} {
@@ -284,7 +325,7 @@ foreach {group pattern slots} {
   }
   set targets {}
   foreach inst $registers {
-    lappend targets [load_centroid $inst]
+    lappend targets [$target $inst]
   }
   pin_registers $group $registers $targets $slots 1.0
 }
@@ -299,5 +340,22 @@ foreach item $pinned {
 }
 close $report
 puts "place: [llength $pinned] registers pinned beside their pins"
+
+# Spare anchors
+# The register block and the sequencer sit at the east end of the strip,
+# east of the bus lane's foot, and the reference former below the pins of
+# its memory.
+# The columns beside the partitions and the strip's corner under the west
+# column take no spares: they hold the pinned registers, and the tree stage
+# opens the trim chains' rooms there.
+set spare_keepouts [list \
+  [list $core_x0 $core_y0 [expr {$partition_x0 + 150.0}] $core_y1] \
+  [list $partition_x1 $strip_y1 $core_x1 $core_y1]]
+set reference [lindex [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist] 0]
+set reference_box [$reference getBBox]
+set spare_anchors [list \
+  control [expr {$partition_x1 + $bus_lane_foot_width + 60.0}] [expr {$core_y0 + 150.0}] 6 \
+  reference [expr {([$reference_box xMin] + [$reference_box xMax]) / 2.0 / $dbu}] \
+    [expr {[$reference_box yMin] / double($dbu) - 60.0}] 3]
 
 source $flow_dir/common/place.tcl

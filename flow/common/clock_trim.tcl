@@ -393,10 +393,46 @@ proc open_room_at_cell {name inst} {
   } elseif {[$box xMin] - $rx0 >= $width} {
     create_room $name [expr {[$box xMin] - $width}] $ry0 [$box xMin] $ry1
   } else {
+    # The column lies at the east end of the cell's row segment, beside the
+    # pinned registers, and starts at the nearest row over or under the cell
+    # from which every row of it has room for the widest chain cell and no
+    # other room. Right over the cell, the pinned registers filled it at one
+    # top.
     set column [expr {round($trim_column_width * [dbu_per_micron])}]
-    set y0 [$box yMax]
-    create_room $name [expr {max($rx0, [$box xMax] - $column)}] $y0 [$box xMax] \
-      [expr {$y0 + $trim_column_rows * $height}]
+    set x1 $rx1
+    set x0 [expr {max($rx0, $x1 - $column)}]
+    set site [[lindex [[ord::get_db_block] getRows] 0] getSpacing]
+    set need [expr {[[[ord::get_db] findMaster sg13g2_buf_16] getWidth] + $::trim_room_gap * $site}]
+    set chosen ""
+    foreach step {0 1 -7 2 -8 3 -9 4 -10 5 -11 6 -12 7 -13 8 -14 9 -15 10 -16 11 -17 12 -18} {
+      set y0 [expr {[$box yMax] + $step * $height}]
+      set y1 [expr {$y0 + $trim_column_rows * $height}]
+      set shared 0
+      foreach other [room_names] {
+        lassign [room_box $other] ox0 oy0 ox1 oy1
+        if {$ox0 < $x1 && $ox1 > $x0 && $oy0 < $y1 && $oy1 > $y0} {
+          set shared 1
+        }
+      }
+      if {$shared} {
+        continue
+      }
+      set roomy {}
+      foreach stretch [free_stretches [list $x0 $y0 $x1 $y1] 0] {
+        lassign $stretch y sx0 sx1
+        if {$sx1 - $sx0 >= $need} {
+          dict set roomy $y 1
+        }
+      }
+      if {[dict size $roomy] == $trim_column_rows} {
+        set chosen $y0
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      error "clock trim: no column of free rows near [$inst getName] for its room"
+    }
+    create_room $name $x0 $chosen $x1 [expr {$chosen + $trim_column_rows * $height}]
   }
 }
 

@@ -48,7 +48,26 @@ puts "cts: $trunk_nets trunk nets on the double-width rule"
 # Trunk drivers
 # The builder sizes its cells for wires of the default width. A smallest
 # driver on a long double-width trunk missed the clock slew limit once
-# routed, so no trunk net keeps a driver below the level's drive.
+# routed, so no trunk net keeps a driver below the level's drive, and a long
+# trunk gets a stronger one by its span. At the top an sg13g2_inv_4 drove the
+# register block's gated branch 870 um to its leaves at 0.44 ns, and in the
+# partition an sg13g2_buf_8 drove a gated branch 2.1 mm at 0.42 ns, against
+# the 0.35 ns clock limit that the flow's timer holds.
+proc net_span {net} {
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  return [expr {($x1 - $x0 + $y1 - $y0) / double([dbu_per_micron])}]
+}
+
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] eq "NULL"} {
     continue
@@ -58,8 +77,15 @@ foreach net [[ord::get_db_block] getNets] {
     if {![$iterm isOutputSignal] || [$inst isDoNotTouch] || ![regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} [[$inst getMaster] getName] -> family drive]} {
       continue
     }
-    if {$drive < $trunk_min_drive} {
-      replace_cell [$inst getName] ${family}_$trunk_min_drive
+    set wanted $trunk_min_drive
+    set span [net_span $net]
+    foreach {length long_drive} $long_trunk_drives {
+      if {$span > $length && $long_drive > $wanted} {
+        set wanted $long_drive
+      }
+    }
+    if {$drive < $wanted} {
+      replace_cell [$inst getName] ${family}_$wanted
     }
   }
 }

@@ -11,25 +11,53 @@ foreach layer [array names layer_adjustment] {
 read_extracted $eco_source_dir/final.spef
 report_stage eco_before
 
-# Misses on extracted wires: setup at the slow corner, hold at the fast one,
-# and the electrical limits
+# Misses on extracted wires: setup under its margin at the slow corner, hold
+# at the fast one, and the electrical limits. A partition that the ECO left
+# at 0.000 ns missed by 0.001 ns at sign-off, so setup counts from its margin.
 proc eco_misses {} {
   set misses {}
   lassign [corner_slack slow max] setup
   lassign [corner_slack fast min] hold
-  if {$setup ne "" && $setup < 0} {
+  if {$setup ne "" && $setup < $::eco_setup_margin} {
     lappend misses "setup [format %.3f $setup] ns"
   }
   if {$hold ne "" && $hold < 0} {
     lappend misses "hold [format %.3f $hold] ns"
   }
   foreach check {max_slew max_capacitance max_fanout} {
-    set count [regexp -all -line {VIOLATED} [captured [list report_check_types -$check -violators]]]
+    set count [llength [electrical_violators $check]]
     if {$count} {
       lappend misses "$count $check"
     }
   }
   return $misses
+}
+
+# Pins over one electrical limit
+# The platform's memory views give their outputs a capacitance limit of
+# 6.4e-14 pF (the kit's own views give 0.064), which every memory output
+# breaks. Those pins are left out, since no repair can meet them and each
+# round's buffers on the memories' outputs cost the read paths up to 0.05 ns.
+proc electrical_violators {check} {
+  set pins {}
+  foreach line [split [captured [list report_check_types -$check -violators]] \n] {
+    if {![regexp {^\s*(\S+)\s.*VIOLATED} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] && $check eq "max_capacitance"
+        && [string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $name]
+    }
+    if {![llength $pin]} {
+      error "eco: unparsed violator line: $line"
+    }
+    lappend pins $pin
+  }
+  return $pins
 }
 
 # Nets kept in place
@@ -85,17 +113,7 @@ proc check_kept_nets {held} {
 proc electrical_violator_nets {} {
   set nets {}
   foreach check {max_slew max_capacitance} {
-    foreach line [split [captured [list report_check_types -$check -violators]] \n] {
-      if {![regexp {^\s*(\S+)\s.*VIOLATED} $line -> name]} {
-        continue
-      }
-      set pin [get_pins -quiet $name]
-      if {![llength $pin]} {
-        set pin [get_ports -quiet $name]
-      }
-      if {![llength $pin]} {
-        error "eco: unparsed violator line: $line"
-      }
+    foreach pin [electrical_violators $check] {
       set net [get_nets -quiet -of_objects $pin]
       if {[llength $net]} {
         lappend nets [get_full_name $net]
@@ -201,7 +219,7 @@ proc eco_round {round} {
   global_route -start_incremental
   puts "eco: round $round, slew repair on [repair_violator_nets] nets"
   lassign [corner_slack slow max] setup
-  if {$setup ne "" && $setup < 0} {
+  if {$setup ne "" && $setup < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   }
   lassign [corner_slack fast min] hold
@@ -229,13 +247,17 @@ proc eco_round {round} {
 set slew_margin $eco_slew_margin
 puts "eco: repairing [join $misses {, }]"
 eco_round 1
-write_def $build_dir/eco_round1.def
-extract_wires $build_dir/eco_round1.def $build_dir/eco_round1.spef
-report_stage eco_round1
-set misses [eco_misses]
-if {[llength $misses]} {
-  puts "eco: after round 1, [join $misses {, }]"
-  eco_round 2
+for {set round 2} {$round <= $eco_rounds} {incr round} {
+  set last [expr {$round - 1}]
+  write_def $build_dir/eco_round$last.def
+  extract_wires $build_dir/eco_round$last.def $build_dir/eco_round$last.spef
+  report_stage eco_round$last
+  set misses [eco_misses]
+  if {![llength $misses]} {
+    break
+  }
+  puts "eco: after round $last, [join $misses {, }]"
+  eco_round $round
 }
 foreach inst [lsort -unique $eco_firm_cells] {
   $inst setPlacementStatus PLACED

@@ -231,7 +231,7 @@ proc place_in_room {name cells gap {movable 1}} {
       incr index
     }
     if {!$placed} {
-      error "room: no place left in $name for [$inst getName]"
+      error "room: no place left in $name ([lmap value $box {expr {$value / 1000.0}}]) for [$inst getName]"
     }
   }
   seal_room $name $movable
@@ -350,20 +350,34 @@ proc place_chain_in_column {name cells west movable} {
   set columns [supply_columns $box]
   foreach inst $cells {
     set width [[$inst getMaster] getWidth]
-    set rows [lassign $rows stretch]
-    lassign $stretch y x0 x1 site orient
-    set x [expr {$west ? $x0 : $x1 - $width}]
-    while 1 {
-      if {$stretch eq "" || $x < $x0 || $x + $width > $x1} {
-        error "room: no place left in $name for [$inst getName]"
+    # One cell a row, in the first of the remaining rows where it fits
+    set placed 0
+    while {!$placed && [llength $rows]} {
+      set rows [lassign $rows stretch]
+      lassign $stretch y x0 x1 site orient
+      # A cell against a neighbour at the stretch's west end found no access
+      # to its input beside the neighbour's pins, so it keeps the gap unless
+      # the stretch starts its row.
+      set x [expr {$west ? $x0 : $x1 - $width}]
+      if {$west} {
+        lassign [room_rows_at $x0 $y 1] row_x0
+        if {$row_x0 ne "" && $x0 > $row_x0} {
+          set x [expr {$x0 + $::trim_room_gap * $site}]
+        }
       }
-      $inst setOrient $orient
-      $inst setLocation $x $y
-      face_input $inst $west
-      if {[pins_clear_of $inst $columns]} {
-        break
+      while {$x >= $x0 && $x + $width <= $x1} {
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        face_input $inst $west
+        if {[pins_clear_of $inst $columns]} {
+          set placed 1
+          break
+        }
+        set x [expr {$west ? $x + $site : $x - $site}]
       }
-      set x [expr {$west ? $x + $site : $x - $site}]
+    }
+    if {!$placed} {
+      error "room: no place left in $name ([lmap value $box {expr {$value / 1000.0}}]) for [$inst getName]"
     }
     $inst setPlacementStatus FIRM
   }
@@ -418,7 +432,7 @@ proc place_chain_in_room {name cells gap west {movable 1}} {
     set x [expr {$west ? $cursor - $width : $cursor}]
     while 1 {
       if {$x < $x0 || $x + $width > $x1} {
-        error "room: no place left in $name for [$inst getName]"
+        error "room: no place left in $name ([lmap value $box {expr {$value / 1000.0}}]) for [$inst getName]"
       }
       $inst setOrient $orient
       $inst setLocation $x $y

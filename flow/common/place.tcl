@@ -9,7 +9,12 @@ foreach layer [array names layer_adjustment] {
 # Tie cells
 # Every tied input gets its own tie cell here, and repair_design joins them
 # again under the fan-out limit once they are placed.
+source $flow_dir/common/spares.tcl
+puts "place: [hold_revision_cells] revision cells held"
 repair_tie_fanout
+
+# Spare cells
+place_spares $spare_anchors $spare_grid_groups($level) $spare_ring_radius
 
 # Synchronizers
 # No buffer may stand between a synchronizer's two stages, and the repairs,
@@ -29,6 +34,7 @@ proc hold_synchronizer_nets {held} {
 hold_synchronizer_nets 1
 global_placement -timing_driven -routability_driven -density $place_density
 hold_synchronizer_nets 0
+puts "place: [pair_revision_cells] revision pairs fixed side by side"
 
 # Cells at the pins
 # The registers and clock gates that an input port feeds, straight or through

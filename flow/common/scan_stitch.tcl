@@ -92,6 +92,7 @@ proc clock_root {iterm} {
   return ""
 }
 
+# Spare flops join no chain.
 proc scan_flops {} {
   global scan_twin
   set masters {}
@@ -100,7 +101,7 @@ proc scan_flops {} {
   }
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] in $masters} {
+    if {[[$inst getMaster] getName] in $masters && ![string match spare_* [$inst getName]]} {
       lappend flops $inst
     }
   }

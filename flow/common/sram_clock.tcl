@@ -768,6 +768,7 @@ proc unwire_nets {nets} {
 
 proc route_clock_trunks {} {
   global clock_trunk_layers min_signal_layer max_signal_layer trunk_keep_outs
+  lassign [split $clock_trunk_layers -] low high
   set open {}
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL" && [$net getWire] eq "NULL"} {
@@ -793,6 +794,27 @@ proc route_clock_trunks {} {
   if {[lindex $best 0] != $across} {
     unwire_nets $open
     route_open_trunks $open [lindex $best 0]
+  }
+
+  # A trunk that a repair unwired is routed alone among the signal wires
+  # already there, and in the partition's ECO one stepped 1.4 um along Metal3
+  # beside a leaf buffer's pin. The signal wires around the pins of a trunk
+  # still off its layers are therefore routed again after it.
+  if {[lindex $best 1] > 0} {
+    set cells {}
+    foreach net $open {
+      if {![llength [trunk_pieces_off_rule $net]]} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+          lappend cells [$iterm getInst]
+        }
+      }
+    }
+    set cleared [unwire_nets_over $cells $::trunk_clear_margin [[[ord::get_db_tech] findLayer $high] getRoutingLevel]]
+    unwire_nets $open
+    lappend tried "[lindex $best 0] um with $cleared signal nets cleared: [route_open_trunks $open [lindex $best 0]]"
   }
   puts "clock trunks: [llength $open] trunk nets routed alone; pieces off the rule with a band of [join $tried {, }]"
   set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_trunk_layers

@@ -136,11 +136,12 @@ check-routed-cases: $(PARTITION)/final.odb $(TOP)/final.odb
 	env LAYOUT_TCL="$(LAYOUT_TCL)" TIMER_TCL="$(TIMER_TCL)" BUILD=$(BUILD) bash tests/cases/run_routed_cases.sh
 
 # Every level to GDS and views, the own checks, then a whole sign-off run of each level, one at a
-# time; a level that fails does not stop the next one's run. Each run writes its figures to
+# time; a level that fails does not stop the next one's run. The proof of the moved revision
+# cells and the damaged spare layouts follow. Each run writes its figures to
 # runs/signoff.csv, the record that the next run of a layout is compared with.
 SIGNOFF_RECORD ?= --record
 
-signoff: gds views own-checks signoff-levels
+signoff: gds views own-checks signoff-levels prove-revision-flip check-spare-cases
 
 signoff-levels: gds views
 	@status=0; $(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(level) || status=1;) \

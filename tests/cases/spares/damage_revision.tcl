@@ -78,6 +78,7 @@ switch $mode {
   }
   apart {
     lassign [$cells($idle) getLocation] x y
+    $cells($idle) setPlacementStatus PLACED
     $cells($idle) setLocation [expr {$x + 50 * [$block getDefUnits]}] $y
     puts "revision damage: u_$idle of bit $bit 50 um away"
   }

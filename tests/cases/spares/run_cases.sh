@@ -98,8 +98,8 @@ spare_case() {
   rm -f "$work/spares_$mode.odb"
 }
 spare_case untied "${group}_nand2_1_1/A is not tied by a spare tie cell"
-spare_case shared_tie "tie net ${group}_tie_0 loads .*, which is not a spare cell"
-spare_case overloaded_tie "tie net ${group}_tie_0 has 1[0-9] loads, over 8"
+spare_case shared_tie "tie net ${group}_tie_0_out loads .*, which is not a spare cell"
+spare_case overloaded_tie "tie net ${group}_tie_0_out has 1[0-9] loads, over 8"
 spare_case unclocked "${group}_sdfrbpq_1_0/CLK does not see clk_sample"
 spare_case inverted_enable "${group}_sdfrbpq_1_0/SCE is not driven by scan_en at true polarity"
 spare_case loaded_output "${group}_xor2_1_0/X drives 1 pins or ports"

@@ -303,6 +303,21 @@ Found during implementation
        below). The route up the column is now register to register, and the
        partition's broadcast inputs get 4.6 ns outside.
      - top sign-off slack, run 026
+   * - F7
+     - The flow's timer reads 13 clock pins of the top register block's
+       gated branch at 0.36 to 0.44 ns against the constraints' 0.35 ns, and
+       sign-off passes them (run 028). Sign-off's timer applies the clock's
+       data-path limit of 0.6 ns at propagated clock pins and never the
+       ``-clock_path`` limit, so only the flow sees the miss. An
+       ``sg13g2_inv_4`` drove that branch 870 um to its leaves.
+     - serious
+     - The tree stage gives every trunk net whose pins span more than 600 um
+       (half the perimeter of their box) a driver of at least drive 8, and
+       more than 1,500 um at least drive 16 (``flow/common/cts.tcl``). Two
+       earlier tries at stronger drivers cost recovery or the trunk rule (run
+       028). The constraints document states both limits and both figures
+       for the pins that remain over 0.35 ns.
+     - the flow's clock slew report, run 031
 
 Review of the two-cycle sweep
 -----------------------------
@@ -630,3 +645,82 @@ after a ``CHIP_DELAY`` of at least 1.
      - bench ``model_case`` (``CHIP_FRAMES = 2``, ``GUARD = 0``) on the
        changed RTL. It fails on the sequencer's read lead from before the
        rank, where every sweep write lands one cycle late
+
+Review of release 1.4
+---------------------
+
+Release 1.4 is a new base of both levels with the same function, outline,
+pins, memories and floorplan as release 1.3. Revision 2 of the register map
+is part of the RTL, the revision field of ``ID`` comes from tie cells that
+metal can set, and both levels carry spare cells (specification, *Spare
+cells* and *Revision cells*). The plan was reviewed from the requirements,
+the plan and the project as built at release 1.3, and each of the five
+findings below was fixed in the plan before the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A plain spare flop fails the floorplan check's scan-flop rule, and a
+       scan flop with its scan enable tied fails its scan-enable rule. A
+       spare flop with its clock pin tied is an unclocked register that
+       ``check_setup`` reports, which fails sign-off's constrained check and
+       the flat-timing script.
+     - serious
+     - Spare flops are scan flops (``sg13g2_sdfrbpq_1``) on the
+       ``clk_sample`` tree with their scan enable from ``scan_en`` and their
+       other inputs tied low. They join no scan chain.
+     - floorplan check (``scan_flops`` and ``scan_enable`` rules), spare
+       check (``scripts/spare_check.tcl``) and sign-off's constrained check,
+       run 031
+   * - R2
+     - Tie cells have constant functions, so synthesis can build the ID read
+       on the constant and leave a kept cell driving nothing, and the
+       layout's tie repair can join other constant pins (a flop's reset, for
+       example) to a revision net. Equivalence still proves, because the
+       value is unchanged, but a later metal change of ``ID`` would then do
+       nothing or hold other logic in reset.
+     - serious
+     - Cells and nets are kept in synthesis and held (dont-touch) through
+       the tie repair, and each idle twin is placed beside its joined cell.
+     - revision check (``scripts/revision_check.tcl``), and the proof of the
+       final netlist with every bit moved to its other cell against the RTL
+       with the complement value, run 031
+   * - R3
+     - The CI's equivalence proof of the top ends undecided at its 1200 s
+       budget and is listed. ``scripts/listed.sh`` passed any failure of a
+       listed check, so a check that could not run at all (a missing rule, a
+       crash, a missing report) passed as the listed miss.
+     - serious
+     - A listed check passes only with the exit status and verdict that its
+       row in ``signoff/pending`` names, for the top's proof exit 2 and
+       INCONCLUSIVE at a budget of 1200 s. A listed check run through make
+       fails, because make hides the check's own exit status.
+     - ``tests/cases/listed/run_cases.sh`` in CI
+   * - R4
+     - The top met recovery by 1.5 ps and internal setup by 1 ps in release
+       1.2, and cells added beside the reset release after placement cost
+       0.244 ns of setup and 0.036 ns of recovery in the revision 2 ECO's
+       first layout (run 029). Spare cells placed late, or revision 2's logic
+       added as an ECO again, would meet the same paths.
+     - serious
+     - The spares' sites are reserved before global placement, so the placer
+       builds the reset release, the row registers and the access error path
+       around them, and revision 2's logic goes through the normal flow.
+     - top setup and recovery at sign-off and in flat timing, run 031
+   * - R5
+     - With revision 2 in the RTL, CI would copy the sources and apply the
+       revision 2 patches, which are already in, and ``make signoff`` would
+       run the revision 2 ECO on the new base.
+     - serious
+     - The revision 2 patches, their make files and targets and the ECO's
+       sign-off configuration are retired in the same commit that folds
+       revision 2 into the RTL. A build of release 1.3 starts from its own
+       commit (``582b8d4``).
+     - CI from a clean checkout

@@ -406,6 +406,95 @@ hierarchy at the top's first flop. No hold buffer stands in for the clocking.
 The chain trace of the layout flow fails a latch that a flop feeds but that
 sits on another leaf, and a partition chain that does not end on a latch.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare cells, and the top carries revision cells for the low
+byte of ``ID``, so that a small fix or a new revision can be made in metal
+alone on the base layers of a release. The specification (*Spare cells* and
+*Revision cells*) gives the cells, their count and how they are placed.
+
+.. list-table:: Where the spares are
+   :header-rows: 1
+   :widths: 18 42 10 30
+
+   * - Level
+     - Region
+     - Groups
+     - Serves
+   * - ``element_group``
+     - Ring of 90 um radius around the middle of the band between the
+       memory rows
+     - 6
+     - updater
+   * - ``element_group``
+     - Ring beside the ``code_*`` pins at the east edge
+     - 2
+     - code generators
+   * - ``element_group``
+     - Grid over the rest of the core, outside the memories
+     - 43
+     - any logic
+   * - ``calib_engine``
+     - Ring east of the foot of the east column's bus lane
+     - 6
+     - register block, sequencer
+   * - ``calib_engine``
+     - Ring below the reference memory
+     - 3
+     - reference former
+   * - ``calib_engine``
+     - Grid in the south strip
+     - 27
+     - any logic
+
+Every group holds two ``inv_2``, two ``nand2_1``, two ``nor2_1``, one each of
+``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``xor2_1``, ``buf_2`` and ``buf_8``, one
+scan flop ``sdfrbpq_1`` and four ``tielo``. The report
+``build/<level>/reports/spares.rpt`` of each layout lists every group with its
+region, the unit it serves and the lower-left corner of its row in um, and
+ends with the grid pitch and the group width.
+
+The instances are named ``spare_<region>_<NN>_<kind>_<k>``. The region is
+``control`` for a ring and ``core`` for the grid, ``NN`` is the group's
+number, counted over the level with the rings first, ``kind`` is the cell
+name without ``sg13g2_``, and ``k`` counts the cells of that kind in the
+group from 0. The ties are ``spare_<region>_<NN>_tie_<k>`` (``k`` from 0 to
+3), and each drives a net of the same name. For example,
+``spare_control_04_mux2_1_0`` is the mux of the fifth group of the first
+ring, and ``spare_core_20_tie_2`` the third tie of a grid group. The
+partition's spares are in the partition's own netlist and layout, so a change
+that uses them applies to all four instances at the top.
+
+The revision cells are ``u_control_registers.u_revision.g_bit[i].u_high``
+(``sg13g2_tiehi``) and ``u_low`` (``sg13g2_tielo``) for bit ``i`` of ``ID``,
+side by side in the register block's area. One of each pair drives the bit,
+and the other drives nothing.
+
+A metal-only change uses them as follows:
+
+- Take the spares nearest to the logic that changes, from ``spares.rpt``.
+- Disconnect each spare input that the fix uses from its tie net and wire it
+  to the logic. Unused inputs of a used cell stay tied.
+- Take the spare's output to its loads, which leave their old driver.
+- A spare flop used in a fix gets its data from the logic and its reset from
+  the release flop of its region (specification, *Clocks, resets and modes*)
+  instead of the tie, and is stitched into the scan chain where it is used,
+  which makes that chain one flop longer. Its clock and scan enable are
+  already connected.
+- To change the revision, move the net of each changing bit from one cell of
+  its pair to the other, and change ``REVISION`` in the register block to
+  match.
+- Route on the existing routing layers (Metal1 to Metal5) and leave the clock
+  trunks and the power grid as they are.
+
+All base layers stay as they are, and with them every cell, macro and pin.
+After the change, the level needs extraction, timing in both modes at both
+corners (with flat timing across the hierarchy for a change in the
+partition), DRC and LVS, and a proof of the changed netlist against the RTL
+with the same change. The revision check (``scripts/revision_check.tcl``) must
+pass with the new value.
+
 Hand-off views
 --------------
 
@@ -453,14 +542,15 @@ be able to read. In the table, ``LEVEL`` stands for ``calib_engine`` or
      - Every corner. The fast corner's further early derate applies where
        the session's role is ``fast``
 
-Release 1.3 is release 1.2 with the revision 2 ECO at the top (*Avens-CAL
-interface*, *Revision 2: counter clear*). Its top views come from the ECO's
-layout, with the same files and corners as above, in
-``build/views/calib_engine_revision2`` (``make revision2-views``). The
-partition is untouched, so its views are release 1.2's. The ECO keeps the
-top's pins, outline and clock tree, so a floorplan or clock plan made for
-release 1.2 holds. Only the top's GDS, netlist, parasitics and timing models
-change.
+In release 1.3 the top's views came from a layout ECO on release 1.2's top
+(revision 2, *Avens-CAL interface*, *Register history*), and the partition's
+were release 1.2's. Release 1.4 builds both levels again from the RTL, with
+revision 2, the revision cells and the spare cells in it, so every view of
+both levels is new. The function, outline, pins, pin order, memories and
+floorplan are those of release 1.3, so a floorplan made for release 1.3
+holds. Timing models, parasitics, insertion delays and IR drops must be taken
+from the release 1.4 views. The figures in this document name the run that
+made them.
 
 The netlist with supply pins (``final_pg.v``) and the constraints as the flow
 resolved them after the tree (``final.sdc``) stay in each level's build

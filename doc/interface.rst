@@ -4,9 +4,9 @@ Avens-CAL interface
 This document gives what is seen at the ports and registers of the top level
 ``calib_engine`` and of the partition ``element_group``. The arithmetic and the
 calibration schedule are in the specification (*Avens-CAL element
-self-calibration engine*). Widths are for ``LANES = 4``. Revision 2 changes
-only the register map, and its changes are kept apart in *Revision 2: counter
-clear* at the end.
+self-calibration engine*). Widths are for ``LANES = 4``. The register map is
+revision 2, and *Register history* at the end gives how earlier releases
+differ.
 
 Top-level ports
 ---------------
@@ -357,8 +357,10 @@ while it crosses to the sample domain and back.
    * - 0x000
      - ``ID``
      - RO
-     - 0x43414C31 (revision 2: 0x43414C32)
-     - Block identifier
+     - 0x43414C32
+     - [31:8] 0x43414C, the block name ("CAL" in ASCII). [7:0] revision
+       field, 0x32 for revision 2, set by metal (specification, *Revision
+       cells*)
    * - 0x004
      - ``CONTROL``
      - RW
@@ -416,17 +418,17 @@ while it crosses to the sample domain and back.
      - [3:0] anchor lane, [8] ``ENABLE``
    * - 0x030
      - ``MEASURED_COUNT``
-     - RO (revision 2: RW, a write clears)
+     - RW, a write clears
      - 0
      - [15:0] measured periods despread, wrapping
    * - 0x034
      - ``CANCELLED_COUNT``
-     - RO (revision 2: RW, a write clears)
+     - RW, a write clears
      - 0
      - [15:0] cancelled periods, wrapping
    * - 0x038
      - ``SWEEP_COUNT``
-     - RO (revision 2: RW, a write clears)
+     - RW, a write clears
      - 0
      - [15:0] sweeps finished, wrapping
    * - 0x040 + 4k
@@ -456,6 +458,40 @@ while it crosses to the sample domain and back.
 A refused write ends with ERROR and changes nothing. A write to an RO register
 ends with ERROR. Reads of shadow registers return the shadow. Every write to a
 shadow register is seen by reads at once and used from the next period start.
+
+Statistics counters
+~~~~~~~~~~~~~~~~~~~
+
+``MEASURED_COUNT``, ``CANCELLED_COUNT`` and ``SWEEP_COUNT`` count events of
+the sample domain, so software can follow a measurement campaign and restart
+the counts without a sample reset. A counter goes up by one at the end of
+each sample cycle in which one of its events comes. A write of any value to
+one of them sets that counter to 0 and ends with OKAY. The write data are
+ignored and the other two counters are not touched.
+
+The clear crosses to the sample domain like any other access (*Clocks, resets
+and modes* in the specification). The fabric half of the register bridge
+raises its request level, and the sample half takes it through its two
+synchronizer flops and hands it to the register map as a one-cycle request.
+With that request in sample cycle ``q``, the register map checks the access in
+cycle ``q + 1`` and carries it out at the edge that ends cycle ``q + 2``, the
+clear cycle. The counter reads 0 from cycle ``q + 3`` on. The register map
+answers at the same edge, the sample half raises its acknowledge level one
+cycle later, and that level crosses back to the fabric half. The OKAY
+therefore comes after the clear, and every access that starts after the OKAY
+finds the counter cleared.
+
+A read is carried out in the same way, two cycles after its own request in
+cycle ``q'``, and returns the counter as it is in cycle ``q' + 2``, which
+holds the events of the cycles up to ``q' + 1``. After a clear in cycle ``c``,
+a read therefore returns the number of events in the cycles ``c + 1`` to
+``q' + 1``. The first access after a clear reaches the register map only once
+the clear's handshake has returned to idle, many sample cycles after the clear
+cycle. That holds also for a read whose address phase is taken in the last
+cycle of the clear's data phase. Such a read returns 0 unless an event has come
+in between. For example, after a clear of ``MEASURED_COUNT`` in cycle 1000, a
+read carried out in cycle 1030 returns 1 if a measured period ended with an
+event in cycle 1001, and 0 if the event came in cycle 1000 or 999.
 
 Memory window
 ~~~~~~~~~~~~~
@@ -522,6 +558,14 @@ Where requests meet
    * - Write of ``CONTROL`` in mid-period
      - Takes effect at once. Clearing ``INJECT`` is a break and cancels a
        measured period
+   * - A counter clear and an event of the same counter in the clear cycle
+     - The clear wins. The counter reads 0 afterwards and the event is not
+       counted. An event in the cycle before the clear cycle is cleared with
+       the rest, and one in the cycle after it is counted
+   * - A clear of one counter and an event of another in the same cycle
+     - The other counter counts its event
+   * - Two clears of one counter
+     - Each one clears it
    * - ``rst_sample_n`` while an access is in flight
      - The access ends with ERROR and is not carried out, unless it had
        already been carried out before the reset, in which case it ends with
@@ -534,6 +578,21 @@ Where requests meet
        ``WEIGHT`` access ends with ERROR until ``INIT_DONE``
    * - Access in the first cycle after ``rst_fabric_n`` is released
      - Accepted and served normally
+   * - A counter clear and ``rst_sample_n``
+     - The sample reset sets all three counters to 0, whether or not the
+       clear had been carried out before it. A clear in flight when the reset
+       is asserted ends with ERROR, as every access does, and it is never
+       carried out after the release. Accesses end with ERROR until the fabric
+       side sees sample-ready again. The first access served after that reads
+       0 from every counter, and a clear is served with OKAY. The counters
+       count from the first event after the release
+   * - A counter clear and ``rst_fabric_n``
+     - The fabric reset leaves the counters as they are. A clear in flight when
+       it is asserted gets no response. It is carried out exactly once if its
+       request had reached the register map (cycle ``q``) before the reset,
+       and not at all otherwise. An access in the first cycle after the
+       release is served normally, so a read then shows which happened, and
+       writing the clear again is harmless
 
 AHB-Lite behaviour
 ~~~~~~~~~~~~~~~~~~
@@ -543,99 +602,29 @@ An access is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are
 cycles, with ``ahb_hreadyout`` low in the first. Read data is valid in the last
 cycle of the data phase and 0 otherwise. ``ahb_hreadyout`` is 1 in reset.
 
-Revision 2: counter clear
--------------------------
+Register history
+----------------
 
-Revision 2 is an ECO on release 1.2. It lets software restart the three
-statistics counters at the start of a measurement campaign without a sample
-reset, and tell the two revisions apart by ``ID``. This section applies to
-revision 2 only. Release 1.2 behaves as the rest of this document says, and
-nothing outside the register map changes.
-
-.. list-table:: Registers changed in revision 2
+.. list-table::
    :header-rows: 1
 
-   * - Offset
-     - Name
-     - Access
-     - Reset
-     - Fields
-   * - 0x000
+   * - Revision
+     - Releases
      - ``ID``
-     - RO
+     - Statistics counters
+   * - 1
+     - 1.0 to 1.2
+     - 0x43414C31
+     - Read-only. A write ends with ERROR and changes nothing
+   * - 2
+     - 1.3 and 1.4
      - 0x43414C32
-     - Block identifier (release 1.2 reads 0x43414C31)
-   * - 0x030
-     - ``MEASURED_COUNT``
-     - RW, a write clears
-     - 0
-     - [15:0] measured periods despread, wrapping
-   * - 0x034
-     - ``CANCELLED_COUNT``
-     - RW, a write clears
-     - 0
-     - [15:0] cancelled periods, wrapping
-   * - 0x038
-     - ``SWEEP_COUNT``
-     - RW, a write clears
-     - 0
-     - [15:0] sweeps finished, wrapping
+     - A write of any value clears the counter and ends with OKAY
 
-A write of any value to one of the three counters sets that counter to 0 and
-ends with OKAY, where release 1.2 ends it with ERROR. The write data are
-ignored and the other two counters are not touched. Reads are unchanged. A
-counter goes up by one at the end of each sample cycle in which one of its
-events comes.
-
-The clear crosses to the sample domain like any other access (*Clocks, resets
-and modes* in the specification). The fabric half of the register bridge
-raises its request level, and the sample half takes it through its two
-synchronizer flops and hands it to the register map as a one-cycle request.
-With that request in sample cycle ``q``, the register map checks the access in
-cycle ``q + 1`` and carries it out at the edge that ends cycle ``q + 2``, the
-clear cycle. The counter reads 0 from cycle ``q + 3`` on. The register map
-answers at the same edge, the sample half raises its acknowledge level one
-cycle later, and that level crosses back to the fabric half. The OKAY
-therefore comes after the clear, and every access that starts after the OKAY
-finds the counter cleared.
-
-A read is carried out in the same way, two cycles after its own request in
-cycle ``q'``, and returns the counter as it is in cycle ``q' + 2``, which
-holds the events of the cycles up to ``q' + 1``. After a clear in cycle ``c``,
-a read therefore returns the number of events in the cycles ``c + 1`` to
-``q' + 1``. The first access after a clear reaches the register map only once
-the clear's handshake has returned to idle, many sample cycles after the clear
-cycle. That holds also for a read whose address phase is taken in the last
-cycle of the clear's data phase. Such a read returns 0 unless an event has come
-in between. For example, after a clear of ``MEASURED_COUNT`` in cycle 1000, a
-read carried out in cycle 1030 returns 1 if a measured period ended with an
-event in cycle 1001, and 0 if the event came in cycle 1000 or 999.
-
-.. list-table:: Where requests meet in revision 2
-   :header-rows: 1
-
-   * - Requests
-     - Outcome
-   * - A clear and an event of the same counter in the clear cycle
-     - The clear wins. The counter reads 0 afterwards and the event is not
-       counted. An event in the cycle before the clear cycle is cleared with
-       the rest, and one in the cycle after it is counted
-   * - A clear of one counter and an event of another in the same cycle
-     - The other counter counts its event
-   * - A clear and ``rst_sample_n``
-     - The sample reset sets all three counters to 0, whether or not the
-       clear had been carried out before it. A clear in flight when the reset
-       is asserted ends with ERROR, as every access does, and it is never
-       carried out after the release. Accesses end with ERROR until the fabric
-       side sees sample-ready again. The first access served after that reads
-       0 from every counter, and a clear is served with OKAY. The counters
-       count from the first event after the release
-   * - A clear and ``rst_fabric_n``
-     - The fabric reset leaves the counters as they are. A clear in flight when
-       it is asserted gets no response. It is carried out exactly once if its
-       request had reached the register map (cycle ``q``) before the reset,
-       and not at all otherwise. An access in the first cycle after the
-       release is served normally, so a read then shows which happened, and
-       writing the clear again is harmless
-   * - Two clears of one counter
-     - Each one clears it
+Revision 2 was added so that software can restart the statistics counters at
+the start of a measurement campaign without a sample reset, and tell the two
+revisions apart by ``ID``. Nothing outside the register map differs between
+them. In release 1.3 revision 2 was a layout ECO on the routed top of release
+1.2, with its RTL changes kept as patches. From release 1.4 on it is the
+design's own RTL, and the revision field of ``ID`` comes from tie cells that a
+metal-only change can set.

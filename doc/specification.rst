@@ -53,6 +53,9 @@ sizing parameter (4, range 2 to 4). Partition ``p`` serves the elements
    * - ``control_registers``
      - top, sample clock
      - Register map, status, memory window to the partitions
+   * - ``revision_id``
+     - top
+     - Revision field of ``ID``, from tie cells that metal selects
    * - ``element_group``
      - partition, four copies
      - ``LANES`` lanes, code generators, one LMS updater, partition registers
@@ -1073,6 +1076,215 @@ clock branch and the early derate on the flops' branch do not cancel. Any
 more advance only widens the skew. Skew is measured over every sample-domain
 clock pin, SRAMs included, and held to 0.7 ns across the hierarchy by flat
 timing.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a small fix after the base layers have
+been made can be done in metal alone. The spares come in groups, and every
+group is the same row of 13 spare cells and four tie cells, 58.08 um long and
+219.5 um2 in area.
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Typical use in a fix
+   * - ``sg13g2_inv_2``
+     - 2
+     - Inverting an enable, a select or a reset
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - Gating a term, qualifying a decode
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - A decode term and its qualifier in one cell, a priority between two
+       conditions
+   * - ``sg13g2_mux2_1``
+     - 1
+     - Choosing a register's next value or a read field
+   * - ``sg13g2_xor2_1``
+     - 1
+     - A compare or a parity
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_8``
+     - 1 each
+     - Delay on a hold path, drive for a long or heavily loaded net
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - A state bit or a pipeline stage (scan flop with reset)
+   * - ``sg13g2_tielo``
+     - 4
+     - Tie of the group's inputs
+
+The mix follows the fixes we expect, which are small changes of control logic
+like revision 2 of the register map. The revision 2 ECO drew its clears as
+AND and NOR gates on nets that the layout already had (run 030), so two-input
+and compound gates make up most of a group. The mux, the XOR and the flop
+cover a changed field, a compare and a new state bit, and the two buffers
+cover hold and drive.
+
+Every input of a group is tied low, 26 in all, including the flop's data,
+scan data and reset. Each tie takes at most seven of them (7, 7, 7 and 5),
+under the kit's fanout limit of 8. Every output is left open. With all inputs
+low the gates hold constant outputs and the flop is held in reset.
+
+Count
+~~~~~
+
+The spares are sized from the one fix we have made. Revision 2 as a layout ECO
+added 70 cells at the top, 61 for the change itself and 9 in repairs (run
+030). Each level's control region therefore holds at least 70 usable spare
+gates within about 200 um of its control units, so that a fix of that size
+finds its cells close to the logic it changes. A group has 12 gates, so that takes six groups, and each level
+gets a ring of groups around an anchor for each of its control regions.
+
+.. list-table:: Control anchors
+   :header-rows: 1
+   :widths: 16 38 26 10
+
+   * - Level
+     - Anchor
+     - Units served
+     - Groups
+   * - Top
+     - 60 um east of the bus lane's foot, 150 um above the core's south edge
+     - register block, sequencer
+     - 6
+   * - Top
+     - 60 um below the middle of the reference memory's south edge
+     - reference former
+     - 3
+   * - Partition
+     - Middle of the band between the memory rows, at mid-width
+     - updater
+     - 6
+   * - Partition
+     - 60 um west of the mean position of the ``code_*`` pins
+     - code generators
+     - 2
+
+The groups of a ring are spread evenly around a circle, each at the free row
+site nearest to its point. The circle's radius is 90 um in the partition and
+140 um at the top, where a ring of 90 um put groups among the register
+block's own registers and its decode paths came out short. That gives 108
+gates and 9 flops around the control units of the top, and 96 gates and 8
+flops in the partition.
+
+The rest of each level's core gets a square grid of groups for fixes
+elsewhere. The pitch starts at the square root of the core area over the
+number of groups wanted, and shrinks by 3% at a time until the grid holds at
+least 43 groups in the partition and 27 at the top. A grid with more than
+that loses the groups nearest a neighbour until it holds exactly that many.
+A grid point gets no group if the nearest free room is more than half a
+pitch away, which is the case inside macros, channels and the bus lane, or
+if it lies within the ring radius and half a pitch of an anchor. At the top
+the columns beside the partitions and the strip's corner under the west
+column are kept free as well, since they hold the pinned registers and the
+rooms of the clock trim chains, and so is a band of 30 um along each
+memory's pin face, where its read capture registers sit. The top's grid
+groups therefore lie in the south strip.
+
+.. list-table:: Spare cells by level
+   :header-rows: 1
+
+   * - Level
+     - Groups (control, grid)
+     - Gates
+     - Flops
+     - Ties
+     - Area
+     - Share of the level's cells
+   * - ``element_group``
+     - 51 (8, 43)
+     - 612
+     - 51
+     - 204
+     - 0.011 mm2
+     - 663 of 33,377, 2.0%
+   * - ``calib_engine``
+     - 36 (9, 27)
+     - 432
+     - 36
+     - 144
+     - 0.008 mm2
+     - 468 of 23,600, 2.0%
+
+The share counts the spare gates and flops against the placed cells of
+release 1.3 (run 030), without fill and antenna diodes. The spares add
+0.053 mm2 to the block, four partitions and the top, inside the same outline.
+
+Placement
+~~~~~~~~~
+
+The groups are placed and fixed before global placement, right after the tie
+repair. Each keeps 2.88 um clear, along its row, of every fixed standard cell
+and every other group, and no two groups stand beside each other in adjacent
+rows. The placer then builds the logic around
+them, so no tight path (the top's reset release, the row registers, the
+access error path) gets a neighbour added after it has been placed. The
+gates, the ties and the tie nets are held (dont-touch) through every repair
+and ECO. The flops are left out of that hold, so that the tree builder can
+connect their clock pins.
+
+The spare flops are scan flops like every other flop of the design. Each is
+clocked by the ``clk_sample`` tree and takes its scan enable from
+``scan_en``, with data, scan data and reset tied low. A plain flop, a tied
+scan enable or a tied clock pin each fails a check of the layout or of
+sign-off (*Design review*, R1). The flops take the clock ungated, so their
+clock pins toggle in idle as well and add to the idle power.
+
+The spare flops join no scan chain. Held in reset, a spare flop would shift
+only zeros into the rest of its chain, and with its output open it would
+add a stage that tests nothing. A fix that uses one takes its reset from
+the release flop of its region and stitches it into the chain where it is
+used.
+
+The spare check (``scripts/spare_check.tcl``) holds the final layout to this
+section. It counts a spare as usable when it stands in its group's row as the
+right cell, is fixed and, if a gate or a tie, held, has every input tied,
+clocked or enabled as above, and has no load on its output. It fails under 70 usable gates
+within 200 um of the median register position of the control units, or under
+663 usable spare gates and flops in the partition and 468 at the top.
+
+Revision cells
+--------------
+
+The low byte of ``ID`` is the revision field, and it is set by metal. For each
+bit, ``revision_id`` holds a tie-high cell (``sg13g2_tiehi``, ``u_high``) and a
+tie-low cell (``sg13g2_tielo``, ``u_low``) of its own. The bit's net is joined
+to the cell that gives its value, and the other cell drives nothing. For 0x32,
+bits 1, 4 and 5 are joined to their ``u_high`` and the other five to their
+``u_low``. The value is stated once in the RTL, as ``REVISION`` in the register
+block, and reaches the cells through the wrapper's ``VALUE`` parameter.
+
+Synthesis and the layout's repairs treat a tie cell as a constant. Both cells
+and both nets of every bit are therefore kept through synthesis and held
+(dont-touch) through the layout's tie repair, so that the ID read is built on
+the cells and no other constant joins a revision net (*Design review*, R2).
+The placer puts each joined cell beside the ID read logic in the register
+block's area. After global placement the flow places the idle twin right
+beside it in the same row.
+
+A change of the value moves the wire of each changing bit from one twin to
+the other, with no new cell. Revision 3 (0x33), for example, changes bit 0
+alone, whose net moves from ``g_bit[0].u_low`` to ``g_bit[0].u_high``. That is
+a metal-only change, which touches the first metal and via masks around the
+pair. Which layers it takes depends on how the router reached the pair, so the
+revision check lists them for every bit from the routed layout, and the run
+record of each release gives them. The RTL's ``REVISION`` changes with the
+metal.
+
+The revision check (``scripts/revision_check.tcl``) holds the top's final
+layout to this section. Exactly one twin of each bit drives loads, the joined
+twins give the RTL's ``REVISION``, cells and nets are held, and each bit
+reaches only its own bit of the read-data register (``reg_rdata``) and no
+port, macro, reset, enable or clock. The twins of a bit stand within 10 um of
+each other (centre to centre). Apart from that check, a copy of the final
+netlist with every bit moved to its other cell is proved equal to the RTL with
+the complement value (0xCD), which shows that every idle twin can take over
+its bit.
 
 Long-life set-up
 ----------------

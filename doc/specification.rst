@@ -556,7 +556,11 @@ or ``CONTROL.INJECT`` cleared. A measured period is cancelled if a break occurs
 between its start and the integration of its chip 31 at the beam side, or if
 ``cal_beam_valid`` is 0 for any beam sample that it integrates. A cancelled
 period is counted in ``CANCELLED_COUNT`` and is never swept; its broadcast and
-despreading stop. The word at the partition pins in the cycle in which the
+despreading stop. A measured period is also cancelled, when its beam would
+start, if the previous period's beam has not yet taken its last sample. That
+happens only when ``CHIP_DELAY`` or ``SUBBAND_DELAY`` is lowered between two
+periods, and it keeps the two periods' integrals from mixing; the previous
+period runs on to its end. The word at the partition pins in the cycle in which the
 break is seen is still despread, one cycle later on the bus, and no later word
 reaches the pins. Only posted reads of the cancelled period can see where the
 estimates were cut, and the next chip 0 writes every word again.

@@ -146,7 +146,14 @@ endef
 # sign-off reads and, for the partition, that the top is built against.
 $(foreach level,element_group calib_engine,$(eval $(call level_stages,$(level))))
 
-$(TOP)/floorplan.odb: $(PARTITION_VIEWS)
+$(TOP)/floorplan.odb: $(PARTITION_VIEWS) $(FLOW)/calib_engine/pins.tcl
+
+# The top's pins, taken once from a release's hand-off abstract, so that later
+# layouts keep them: make freeze-pins EARLIER_LEF=... EARLIER_NAME='...'
+.PHONY: freeze-pins
+freeze-pins:
+	@test -n "$(EARLIER_LEF)" -a -n "$(EARLIER_NAME)" || { echo "freeze-pins: EARLIER_LEF and EARLIER_NAME are needed"; exit 2; }
+	python3 scripts/pin_positions.py $(EARLIER_LEF) --source "$(EARLIER_NAME)" -o $(FLOW)/calib_engine/pins.tcl
 $(TOP)/route.odb: $(FLOW)/calib_engine/partition_antennas.tcl
 
 # GDS: $(call stream,LEVEL,MORE_LEFS,MORE_GDS,FOLDER)

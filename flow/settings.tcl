@@ -183,6 +183,10 @@ set port_buffer_cell $port_buffer_cells($level)
 # trees instead.
 set reset_tree_levels    {calib_engine}
 set reset_tree_min_loads 64
+# The tree's branches up the east column, built of sg13g2_buf_4, were cut into
+# chains of two dozen small buffers by the slew repair, and the reset release
+# into the row registers missed recovery by 0.22 ns.
+set reset_tree_buffer    sg13g2_buf_8
 
 # Clock tree
 # The tree is built and timed with the resistance that extraction gives the

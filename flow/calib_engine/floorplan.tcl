@@ -76,67 +76,13 @@ block_placement $foot_x1 $strip_y1 $lane_x1 $foot_y1 20
 block_placement $partition_x1 $foot_y1 $lane_x1 $lane_y1 20
 
 # Pins
-# Each partition's element streams enter at the west edge beside its
-# lane_in pins and leave at the east edge beside its lane_out pins. The beam
-# enters at the east end of the strip, where the integrator sits.
-set lanes [expr {[llength [ports_matching elem_in_data*]] / 96}]
-set lane_bits 24
-set index 0
-foreach y $partition_y {
-  set west_groups {}
-  set east_bits {}
-  foreach lane {2 3 1 0} {
-    if {$lane >= $lanes} {
-      continue
-    }
-    set element [expr {$index * $lanes + $lane}]
-    set bits {}
-    for {set bit [expr {$element * $lane_bits}]} {$bit < ($element + 1) * $lane_bits} {incr bit} {
-      lappend bits "elem_in_data\[$bit\]"
-    }
-    lappend west_groups $bits
-    for {set bit [expr {$element * 28}]} {$bit < ($element + 1) * 28} {incr bit} {
-      lappend east_bits "corr_out_data\[$bit\]"
-    }
-  }
-  place_pin_groups left [expr {$y + 10}] [expr {$y + $partition_height - 10}] $west_groups
-  place_pin_groups right [expr {$y + 10}] [expr {$y + $partition_height - 10}] [list $east_bits]
-  incr index
-}
-set middle_channel [expr {[lindex $partition_y 2] - $channel}]
-place_pin_groups left $middle_channel [lindex $partition_y 2] {{elem_in_valid elem_in_sof}}
-place_pin_groups right $middle_channel [lindex $partition_y 2] {{corr_out_valid corr_out_sof}}
-place_pin_groups right [expr {$core_y0 + 10}] [expr {$strip_y1 - 10}] {{cal_beam_*}}
-place_pin_groups top $partition_x1 [expr {$core_x1 - 5}] {{inj_*}}
-
-set south_third [expr {$core_x0 + ($core_x1 - $core_x0) / 3.0}]
-place_pin_groups bottom [expr {$core_x0 + 10}] $south_third {
-  {ahb_*}
-  {clk_fabric rst_fabric_n}
-}
-place_pin_groups bottom [expr {($core_x0 + $core_x1) / 2.0 - 40}] [expr {($core_x0 + $core_x1) / 2.0 + 40}] {
-  {scan_* test_mode}
-}
-
-# Clock port
-# The port is drawn on Metal4 at the trunk rule's width, so that the trunk
-# starts at full width. It sits at the west end of the east column's foot,
-# nearest the far registers of the strip, and is placed ahead of the other
-# pins, which then keep off its tracks. It is 1.26 um long, because the
-# router narrows the first 0.96 um of the trunk past its way into the pin,
-# which it takes on the last Metal5 track inside: on a 1.0 um pin that piece
-# ended 0.80 um beyond the pin.
-set rule_file [open [file join [file dirname $::env(SDC_FILE)] clock_trunk_ndr.tcl]]
-regexp -line {^create_ndr -name clock_trunk -width \{([^\}]*)\}} [read $rule_file] -> trunk_widths
-close $rule_file
-set clock_port_x [expr {round(($partition_x1 + 10) / $track_pitch_x) * $track_pitch_x}]
-place_pin -pin_name clk_sample -layer Metal4 -location [list $clock_port_x 0] \
-  -pin_size [list [dict get $trunk_widths Metal4] 1.26] -force_to_die_boundary
-
-place_pin_groups bottom [expr {$partition_x1 + 10}] [expr {$core_x1 - 10}] {
-  {rst_sample_n}
-}
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance $pin_spacing_tracks -min_distance_in_tracks
+# The pins stay where release 1.3 has them, so that the top remains a drop-in
+# for it. Release 1.3 placed them by groups (each partition's streams beside
+# the partition, the beam at the strip's east end, the bus, clocks and test
+# ports along the south edge, the clock port on Metal4 at the trunk rule's
+# width), but the pin placer's choice within a group follows the netlist, and
+# the new base moved 643 pins by a track or more.
+source $flow_dir/calib_engine/pins.tcl
 
 # Scan flops
 source $flow_dir/common/scan.tcl

@@ -115,7 +115,7 @@ buffer_ports -buffer_cell $port_buffer_cell
 
 # Reset trees
 if {$level in $reset_tree_levels} {
-  rebuild_reset_trees $reset_tree_min_loads $scan_tree_buffer $scan_tree_fanout
+  rebuild_reset_trees $reset_tree_min_loads $reset_tree_buffer $scan_tree_fanout
 }
 
 # Test enable of the clock gates

@@ -318,6 +318,19 @@ Found during implementation
        028). The constraints document states both limits and both figures
        for the pins that remain over 0.35 ns.
      - the flow's clock slew report, run 031
+   * - F8
+     - The specification gave no outcome for a measured period whose beam
+       would start before the previous period's beam has taken its last
+       sample (``CHIP_DELAY`` or ``SUBBAND_DELAY`` lowered between them).
+       Only the sequencer's comment said that the later period is cancelled,
+       and no sign-off bench run provoked it, so a mutant that never raises
+       the conflict survived (control draw, runs 030 and 031).
+     - minor
+     - The specification states the rule (*Cancellation*), and the bench's
+       breaks run lowers ``CHIP_DELAY`` during the first of two
+       back-to-back periods and requires the first despread in full and the
+       second cancelled.
+     - sign-off bench and mutants, run 031
 
 Review of the two-cycle sweep
 -----------------------------

@@ -436,11 +436,11 @@ alone on the base layers of a release. The specification (*Spare cells* and
      - 43
      - any logic
    * - ``calib_engine``
-     - Ring east of the foot of the east column's bus lane
+     - Ring of 140 um radius east of the foot of the east column's bus lane
      - 6
      - register block, sequencer
    * - ``calib_engine``
-     - Ring below the reference memory
+     - Ring of 140 um radius below the reference memory
      - 3
      - reference former
    * - ``calib_engine``
@@ -460,7 +460,7 @@ The instances are named ``spare_<region>_<NN>_<kind>_<k>``. The region is
 number, counted over the level with the rings first, ``kind`` is the cell
 name without ``sg13g2_``, and ``k`` counts the cells of that kind in the
 group from 0. The ties are ``spare_<region>_<NN>_tie_<k>`` (``k`` from 0 to
-3), and each drives a net of the same name. For example,
+3), and each drives a net named after it with ``_out`` added. For example,
 ``spare_control_04_mux2_1_0`` is the mux of the fifth group of the first
 ring, and ``spare_core_20_tie_2`` the third tie of a grid group. The
 partition's spares are in the partition's own netlist and layout, so a change
@@ -469,7 +469,10 @@ that uses them applies to all four instances at the top.
 The revision cells are ``u_control_registers.u_revision.g_bit[i].u_high``
 (``sg13g2_tiehi``) and ``u_low`` (``sg13g2_tielo``) for bit ``i`` of ``ID``,
 side by side in the register block's area. One of each pair drives the bit,
-and the other drives nothing.
+and the other drives nothing. Each bit's net reaches its read-data register
+on Metal2, and for bits 1, 3 and 4 on Metal3 too (run 031), so a change of
+the revision touches only the Via1 and Metal2 masks around the pairs, and
+Via2 and Metal3 for those three bits.
 
 A metal-only change uses them as follows:
 

@@ -1035,6 +1035,13 @@ routes signals on Metal1 to Metal5 and adds TopMetal2 straps for supply. The
 IR-drop limit of 2.5% per rail is split into 1.5% inside a partition and 1.0%
 in the top grid, because the two drops add.
 
+The top's pins are those of release 1.3, placed one by one from
+``flow/calib_engine/pins.tcl``, which ``make freeze-pins`` writes from a
+release's hand-off abstract. The pin placer places pins within their groups
+by the netlist, so without that file a new netlist moves them. The
+partition's pins are still placed by their groups, and ``make check-drop-in``
+compares both levels' abstracts and macro places with an earlier release.
+
 Clock tree
 ----------
 

@@ -325,3 +325,21 @@ and area is the cell and macro area with utilization of the core.
      - -
      - 0
      - 405,439 (33)
+   * - 031
+     - partition
+     - sign-off, release 1.4
+     - 0.030
+     - 0
+     - 0.152
+     - -
+     - 0
+     - 442,086 (67)
+   * - 031
+     - top
+     - sign-off, release 1.4
+     - 0.000
+     - 0
+     - 0.079
+     - -
+     - 0
+     - 402,389 (33)

@@ -5,7 +5,10 @@ Release 1.4 build
 with an empty build folder and 8 threads. It built both levels from
 synthesis to GDS with their views, ran the own checks and a whole sign-off
 run of each level, then proved the top's netlist with every revision cell
-moved and ran the damaged spare layouts. The build took 81 min 56 s, with a CI run beside it for its first 22 minutes.
+moved and ran the damaged spare layouts. The hand-off views of both levels
+(GDS, abstract, Liberty at three corners, netlist, SPEF at three corners and
+the SDC of each mode with the long-life set-up) are in ``build/views`` of
+this build. The build took 81 min 56 s, with a CI run beside it for its first 22 minutes.
 
 Release 1.4 is a new base. Revision 2 of the register map is the RTL's own,
 the revision byte of ``ID`` comes from tie cells that metal selects, and both

@@ -11,7 +11,7 @@ LISTED  := bash scripts/listed.sh
 	test-route test-equivalence equivalence equivalence-element_group equivalence-calib_engine \
 	own-checks check-trunks trunks-by-stage check-utilization check-flat-timing check-clock-skew check-scan \
 	check-idle-power check-routed-cases signoff signoff-levels check-drop-in \
-	check-spares check-revision-cells check-spare-cases prove-revision-flip
+	check-spares check-revision-cells check-spare-cases prove-revision-flip check-gds-layers-cases
 
 # CI
 # Two streams side by side, so that CI stays within its half hour: the
@@ -171,6 +171,10 @@ check-revision-cells: $(TOP)/final.odb
 # Damaged copies of both levels, each of which the spare or revision check must fail
 check-spare-cases: $(PARTITION)/final.odb $(TOP)/final.odb
 	env LAYOUT_TCL="$(LAYOUT_TCL)" BUILD=$(BUILD) bash tests/cases/spares/run_cases.sh
+
+# Tiny layouts with known changes for the GDS layer comparison, and inputs it must refuse
+check-gds-layers-cases:
+	env BUILD=$(BUILD) bash tests/cases/gds_layers/run_cases.sh
 
 # The top's final netlist with every revision bit moved to its other tie cell,
 # proved against the RTL with the complement value. The proof runs outside CI,

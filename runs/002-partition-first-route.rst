@@ -7,7 +7,7 @@ registers each after the area reduction in the RTL) and the memory clocks of
 run 001.
 
 Global routing left 22 to 80 gcell edges over the adjusted capacity and none
-short of real tracks (``GRT-9010 ... all have free tracks``), so detailed
+short of real tracks (see tools/logs/layout_messages.txt), so detailed
 routing was started. It ended with no violation in 3.5 s. Antenna repair put
 in 9 diodes and 57 jumpers on global routes, and ``check_antennas`` found none
 after detailed routing.

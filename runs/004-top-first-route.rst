@@ -6,7 +6,7 @@ routed partition of run 002. The ten chains traced clean (380 top registers
 on each of chains 0 to 7 behind their partition chain, 74 and 72 on the
 fabric chains). The tree balanced the partitions' pins at 0.80 ns against
 their internal latency, so the top's own registers sit at about 3.0 ns
-(``CTS-0901 Latency 851.8 - 2934.4 ps``).
+(the tree reported latencies from 0.85 to 2.93 ns).
 
 The top memories are clocked behind clock gates whose outputs arrive at
 2.79 ns, later than the 2.68 ns that the advance asks for, so no tap of the
@@ -16,10 +16,10 @@ its gate (same enable and test enable), fed from the ungated tree. That gave
 
 Global routing ended with 3,898 edges over the adjusted capacity and none
 short of tracks, and detailed routing closed with no violation in 24 s. The
-hold repair on global routes was taken back by the tool::
-
-    [WARNING RSZ-9492] Making room for hold cells moved others: the worst setup slack went from -0.480 to -0.631.
-    [INFO RSZ-9930] The repair is taken back (WNS -0.631, TNS -32.4, area +4.7%)
+router took back its own hold repair on global routes, because the room it
+made for the hold cells moved other cells and the worst setup slack went from
+-0.480 to -0.631 ns (TNS -32.4 ns, area +4.7%). Its messages are in
+tools/logs/layout_messages.txt.
 
 On extracted wires hold was met, and setup failed on two kinds of path: the
 recovery of the sample reset at the far north of the east column, through a

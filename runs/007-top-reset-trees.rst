@@ -19,10 +19,9 @@ from the south strip up the east column:
 Port buffers (``buffer_ports``, 465 inputs and 511 outputs at the top) and
 a hold repair on extracted wires were added in the same round. The hold
 repair routed its 2,889 changed nets incrementally, and the finish stage's
-check found the result unusable::
-
-    [INFO DRT-0199]   Number of violations = 2407.
-    [ERROR RCX-0572 ... RCX-0577] 1249 faults of the layout; no parasitics are kept.
+check found the result unusable. Detailed routing counted 2,407 violations,
+and extraction found 1,249 faults of the layout and kept no parasitics (see
+tools/logs/layout_messages.txt).
 
 The incremental route had left cut shorts against the old wires. The hold
 repair on extracted wires now runs only where hold fails, and then routes

@@ -6,10 +6,9 @@ partition (abstract LEF and one Liberty view a corner, each written in a
 session of its own from an SDC without the driving cell).
 
 With the partition's hold margin of 0.15 ns the top's hold buffers crowded
-the east column, and detailed routing gave up::
-
-    [WARNING DRT-9910] 768 violations are left after 9 rounds; this call does not close the route.
-    [INFO DRT-9984] Why: the count falls too slowly to reach 0 (1176 to 1002 in 16 passes).
+the east column, and detailed routing gave up with 768 violations left after
+9 rounds, because the count fell too slowly (1,176 to 1,002 in 16 passes).
+The router's messages are in tools/logs/layout_messages.txt.
 
 The top keeps 0.1 ns since. The next two runs routed clean, with global
 routing at 3,299 edges over the adjusted capacity and none short of tracks.

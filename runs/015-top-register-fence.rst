@@ -27,7 +27,7 @@ directions. We counted 2,899 fenced cells inside one region and no other
 cell. Every cell that belongs in the boxes for its own reasons is pushed out,
 so a box must cover only ground that nothing else needs. The types
 ``EXCLUSIVE`` and ``SUGGESTED`` could not be legalized on the strip (52,484
-and 204 sites short, ``DPL-0036``).
+and 204 sites short).
 
 Trials
 ------
@@ -62,7 +62,7 @@ with the built tree, at the slow corner.
    * - South strip east of the reference memory
      - not legal
      -
-     - ``DPL-0036``, 204 sites short
+     - 204 sites short at legalization
    * - None (the flow as committed)
      - -0.03 / -0.03
      - tree 0.00 / 0, global route -1.04 / -57.07
@@ -74,14 +74,14 @@ with the built tree, at the slow corner.
    * - West end of the strip only, with their logic
      - -0.80 / -8.48
      - tree -0.78 / -9.37
-     - global routing failed (``GRT-0116``)
+     - global routing failed
 
 With the new netlist the flow as committed did not route either. The repair
 on global routes packs the foot of the east column, where the clock root, the
-beam inputs, the sequencer and the register block meet, and the second global
-route reported::
-
-    [WARNING GRT-9016] 9042 gcell edges exceed the adjusted capacity by 29730 tracks, and 74 have more wires than free tracks; the tightest area is near (2620.8, 216.0) um.
+beam inputs, the sequencer and the register block meet. The second global
+route left 9,042 gcell edges over the adjusted capacity by 29,730 tracks, 74
+of them with more wires than free tracks, and its tightest area was near
+(2620.8, 216.0) um.
 
 Detailed routing then went from 50,798 violations to 136,177 in its second
 iteration, and 87% of them lay within 500 um of that corner (run 010 started
@@ -92,9 +92,9 @@ and from ``reg_wdata`` to ``cfg_rows`` (-1.04 ns).
 The west end of the strip, where the floorplan puts the register interface,
 is the one place that no other logic needs, and there the block met timing at
 placement. But its wires then took the west column north, and global routing
-found no way through::
-
-    [WARNING GRT-1285] 365 nets must cross the edge of the area from (0.0, 338.4) to (64.8, 770.4) um, but at these settings the router counts 252 tracks across it, so the route can't finish.
+found no way through, since 365 nets had to cross the edge of the area from
+(0.0, 338.4) to (64.8, 770.4) um and the router counted 252 tracks across it.
+The router's messages of these trials are in tools/logs/layout_messages.txt.
 
 Note that every partition input that the block drives (``code_rows``,
 ``bcast_*``, ``mem_*``) is on the partitions' east edge, so from the west end

@@ -28,11 +28,11 @@ outside delay of 0 ns at every input, so it padded the input paths with
 delay cells. Those paths then cost the top their delay: the broadcast and
 window paths from the foot of the east column to the northern partitions
 missed by 0.28 ns at the first global route, and their repair packed the
-foot of the column, where the first global route already ran at 103% of its
-capacity::
-
-    [INFO GRT-9011] Tightest area (2750.4, 288.0) (2779.2, 316.8) um: 103% of what detailed routing can fill
-    [INFO GRT-9010] 5813 gcell edges exceed the adjusted capacity by 13677 tracks; all have free tracks.
+foot of the column. There the first global route's tightest area, from
+(2750.4, 288.0) to (2779.2, 316.8) um, already took 103% of what detailed
+routing can fill, and the route left 5,813 gcell edges over the adjusted
+capacity by 13,677 tracks, all with free tracks (see
+tools/logs/layout_messages.txt).
 
 Two changes fix it. A top register drives every partition input, so nothing
 reaches a pin before its clock-to-output of 0.12 ns at the fast corner, and

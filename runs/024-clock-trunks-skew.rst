@@ -73,7 +73,7 @@ of insertion and the memories no longer set the minimum, but the top's own
 registers spread from 2.87 to 3.79 ns, and the latest are the clock-gated row
 copies up the east column, whose gated subtree comes out about 0.6 ns later
 once routed than the tree stage estimated. Bounding the tree's skew at 0.3 ns
-(``-max_skew``) cost the top 0.5 ns of setup at the routed stage and was left
-out. The trunk pieces left at the top are the router's narrowing to 0.20 um
-over the clock port and short Metal2 and Metal3 pieces on trunk nets that the
-main detailed route took again.
+cost the top 0.5 ns of setup at the routed stage and was left out. The trunk
+pieces left at the top are the router's narrowing to 0.20 um over the clock
+port and short Metal2 and Metal3 pieces on trunk nets that the main detailed
+route took again.

@@ -149,10 +149,10 @@ Layouts
 The partition's ECO was taken (setup 0.03, hold 0.15 ns on extracted wires,
 against -0.35 and 0.05 routed). The top's was not: its first round changed
 843 nets, its second route found a repair buffer shut in under a held trunk
-(DRT-0073) and routed again with the trunks free, and setup fell to -1.29
-ns, so the routed top is the final one (setup 0.00, hold 0.00 ns on the
-flow's extracted wires). The last trial build of the same scripts, at 7
-threads, gave the same figures at every stage.
+(see tools/logs/layout_messages.txt) and routed again with the trunks free,
+and setup fell to -1.29 ns, so the routed top is the final one (setup 0.00,
+hold 0.00 ns on the flow's extracted wires). The last trial build of the
+same scripts, at 7 threads, gave the same figures at every stage.
 
 Not run
 -------

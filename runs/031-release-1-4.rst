@@ -89,7 +89,8 @@ with a reason that starts with 'tool:'. Lock is not applicable in a clean
 clone, which has no copy of the locked limits beside it, and record is not
 compared in a run that writes the figures. CI (``.ci/run`` with an empty
 HOME on a clean clone of ``fcc0172``, beside this build) passed in 22 min 3 s;
-its top equivalence proof decided EQUIVALENT in 926 s of its 1200 s budget.
+its top equivalence check decided the two designs equivalent in 926 s of
+its 1200 s budget.
 
 Before and after
 ----------------
@@ -247,9 +248,14 @@ as well, and none touches a base layer.
 From the proof of the moved cells (``make prove-revision-flip``)::
 
     flip_revision: 8 bits moved in build/calib_engine/revision_flip/final.v, REVISION 8'h32 to 8'hCD in build/calib_engine/revision_flip/rtl
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
     equivalence: calib_engine took 2492.44 s wall and 4509656 kB
     equivalence: EQUIVALENT, calib_engine exit 0
+
+The equivalence check decided the moved netlist equivalent to the RTL with
+the complement value in 2,492 s. It ran in functional mode (``scan_en`` held
+at 0) with glitches on clocks and resets not looked for, and the partitions
+and memories were compared at their pins. The checker's own verdict line is
+in tools/logs/equivalence_031_revision_flip.txt.
 
 The damaged spare and revision layouts (``make check-spare-cases``) gave 25
 cases met of 25: every damaged copy failed its check on the damage it

@@ -713,7 +713,7 @@ findings below was fixed in the plan before the work.
      - serious
      - A listed check passes only with the exit status and verdict that its
        row in ``signoff/pending`` names, for the top's proof exit 2 and
-       INCONCLUSIVE at a budget of 1200 s. A listed check run through make
+       the checker's undecided verdict at a budget of 1200 s. A listed check run through make
        fails, because make hides the check's own exit status.
      - ``tests/cases/listed/run_cases.sh`` in CI
    * - R4
@@ -737,3 +737,99 @@ findings below was fixed in the plan before the work.
        revision 2 into the RTL. A build of release 1.3 starts from its own
        commit (``582b8d4``).
      - CI from a clean checkout
+
+Review of release 1.5
+---------------------
+
+Release 1.5 applies revision 3 of the register map (``STATUS.CANCEL_SEEN``,
+``ID`` 0x43414C33) to the routed top of release 1.4 in metal alone, with the
+top's spare cells and revision cells. The plan was reviewed from the
+requirements, the plan and the project as built at release 1.4, looking for
+failures at limits, resets, mode changes and budgets. E1 to E5 were found
+before the work, and E6 and E7 while the change was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan took the new flop's reset from the register block's release
+       flop ``release_units_q[0]``, as *Spare cells* in the specification
+       said. That flop is a scan flop and the ``test_mode`` term comes after
+       it, so in shift every 0 that passes it clears the new flop. The
+       equivalence proof and the four-state run work in functional mode and
+       pass all the same.
+     - serious
+     - The flop's reset is a net of the ``units_rst_n[0]`` tree, after the
+       ``test_mode`` term, which already resets ``cancelled_count``, and the
+       specification's sentence is corrected. The RTL patch resets the bit
+       with ``cancelled_count``.
+     - bench ``cancel_seen_reset_sample`` on the patched RTL; scan shift
+       through the stitched chain of the revision 3 top with the flop's reset
+       pin watched (``make own-checks-revision3``), and the same watch on the
+       release flop's output, which fails (``make check-scan-watch-cases``)
+   * - E2
+     - Sign-off holds every net to a fanout of 8, and the reset trees fill
+       their leaves to 8. A load taken from a full net breaks the limit, and
+       no cell can be added to split it.
+     - serious
+     - The ECO lists every net whose pins change with its fanout before and
+       after, and takes a load only from a net with a free slot. The reset
+       leaf that it takes goes from 7 to 8 loads. Splitting a full net
+       through a spare ``sg13g2_buf_8`` was not needed.
+     - ``reports/eco_changes.rpt`` of the ECO, sign-off's fanout check
+   * - E3
+     - The read field and the clear sit on the top's weakest paths, and no
+       cell can be resized, so a detour on a path with little slack cannot
+       be repaired.
+     - serious
+     - Before choosing, the ECO times every pin where the field can join
+       (found by simulation of the routed netlist) and every net that
+       carries a needed signal on release 1.4's extracted wires at the slow
+       corner. It takes the pin with the most slack (1.508 ns), and a net
+       only where its slack covers 0.3 ns and 1 ps a micron of detour. The
+       state logic goes to the spare group next to ``CANCELLED_COUNT``'s bit
+       0, and only the state bit's own wire crosses to the read field's
+       group.
+     - ``reports/eco_paths.rpt``, flat timing and sign-off of the revision 3
+       top
+   * - E4
+     - A goal for ``nets_rerouted`` set from the patch's nets alone leaves out
+       the tie nets, the revision nets, the scan link and the nets that gain
+       a load, and fails a correct change.
+     - moderate
+     - The goal is set from the full list before the layout ran (23 at most,
+       with four tie nets a group). The ECO logs the nets whose pins changed
+       (21), and sign-off counts 21.
+     - ``signoff/calib_engine_revision3.toml``, the release 1.5 run record
+   * - E5
+     - If CI proved only release 1.4's netlist, a patch edited without its
+       spare map would land unnoticed.
+     - serious
+     - CI runs the ECO on the top that it routes, its router gate, and the
+       top's equivalence proof on the ECO'd netlist against the patched RTL.
+     - ``make test``
+   * - E6
+     - The first RTL patch put the bit on the counters' gated clock, while
+       the spare flop runs on the free clock of its leaf with its hold
+       logic in front. Sign-off's proof took the gate as an enable, but the
+       project's equivalence checker paired the flop with a register on
+       another clock and ended undecided at its budget.
+     - moderate
+     - The patched RTL runs the bit on the free clock, as built. Its
+       behaviour is the same, since the counters' gate is open in every
+       cycle with an event or a clear.
+     - ``make equivalence-revision3``, the top's proof in CI
+   * - E7
+     - Both nets that carry the cancel event run on Metal4 and Metal5, which
+       a metal-only change on Metal1 to Metal3 may not reroute.
+     - moderate
+     - The event is taken from ``CANCELLED_COUNT``'s bit 0 and its next
+       value, which differ exactly in a cycle with an event outside a clear,
+       through a spare ``sg13g2_xor2_1``. Both nets run on Metal3 or below.
+     - equivalence of the revision 3 top, bench runs ``cancel_seen*``

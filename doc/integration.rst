@@ -480,11 +480,11 @@ A metal-only change uses them as follows:
 - Disconnect each spare input that the fix uses from its tie net and wire it
   to the logic. Unused inputs of a used cell stay tied.
 - Take the spare's output to its loads, which leave their old driver.
-- A spare flop used in a fix gets its data from the logic and its reset from
-  the release flop of its region (specification, *Clocks, resets and modes*)
-  instead of the tie, and is stitched into the scan chain where it is used,
-  which makes that chain one flop longer. Its clock and scan enable are
-  already connected.
+- A spare flop used in a fix gets its data from the logic instead of the tie,
+  and its reset from a net of its neighbours' reset tree after the
+  ``test_mode`` term, not from a release flop (specification, *Spare cells*).
+  It is stitched into the scan chain where it is used, which makes that chain
+  one flop longer. Its clock and scan enable are already connected.
 - To change the revision, move the net of each changing bit from one cell of
   its pair to the other, and change ``REVISION`` in the register block to
   match.

@@ -4,9 +4,13 @@ Avens-CAL interface
 This document gives what is seen at the ports and registers of the top level
 ``calib_engine`` and of the partition ``element_group``. The arithmetic and the
 calibration schedule are in the specification (*Avens-CAL element
-self-calibration engine*). Widths are for ``LANES = 4``. The register map is
-revision 2, and *Register history* at the end gives how earlier releases
-differ.
+self-calibration engine*). Widths are for ``LANES = 4``. The document
+describes release 1.4 as built, whose register map is revision 2. Release 1.5
+applies revision 3 of the register map to the routed top of release 1.4 as a
+metal-only change. Revision 3 adds one status bit (``STATUS.CANCEL_SEEN``) and
+changes ``ID``, and release 1.5 keeps the pins and abstract of release 1.4.
+Where the two revisions differ, the text gives both, and *Register history* at
+the end gives how the releases differ.
 
 Top-level ports
 ---------------
@@ -357,10 +361,10 @@ while it crosses to the sample domain and back.
    * - 0x000
      - ``ID``
      - RO
-     - 0x43414C32
+     - 0x43414C32 (revision 2), 0x43414C33 (revision 3)
      - [31:8] 0x43414C, the block name ("CAL" in ASCII). [7:0] revision
-       field, 0x32 for revision 2, set by metal (specification, *Revision
-       cells*)
+       field, 0x32 for revision 2 and 0x33 for revision 3, set by metal
+       (specification, *Revision cells*)
    * - 0x004
      - ``CONTROL``
      - RW
@@ -374,7 +378,9 @@ while it crosses to the sample domain and back.
      - [0] ``INIT_DONE`` (all partitions). [1] ``PERIOD_ACTIVE``.
        [2] ``MEASURING`` (the running period is measured). [3]
        ``SWEEP_BUSY``. [4] ``WIN_DONE``: ``WIN_DATA`` holds the posted read.
-       [5] ``WIN_PENDING``
+       [5] ``WIN_PENDING``. [6] ``CANCEL_SEEN`` (revision 3, reads 0 in
+       revision 2): a period has been cancelled since ``CANCELLED_COUNT``
+       was last cleared (see *Cancel flag*)
    * - 0x00C
      - ``CHIP_FRAMES``
      - RW, shadow
@@ -492,6 +498,64 @@ cycle of the clear's data phase. Such a read returns 0 unless an event has come
 in between. For example, after a clear of ``MEASURED_COUNT`` in cycle 1000, a
 read carried out in cycle 1030 returns 1 if a measured period ended with an
 event in cycle 1001, and 0 if the event came in cycle 1000 or 999.
+
+Cancel flag
+~~~~~~~~~~~
+
+In revision 3, ``STATUS.CANCEL_SEEN`` lets software that follows a
+measurement campaign see from ``STATUS`` alone that a measured period was
+cancelled since it last cleared ``CANCELLED_COUNT``. The bit follows that
+counter. It is set at the end of every sample cycle in which a
+``CANCELLED_COUNT`` event comes, and the write that clears ``CANCELLED_COUNT``
+clears it at the same edge, the end of the clear cycle. A clear of
+``MEASURED_COUNT`` or ``SWEEP_COUNT`` leaves it as it is. Each reset does to
+the bit what it does to ``CANCELLED_COUNT``, so the sample reset clears it and
+the fabric reset leaves it as it is.
+
+A read of ``STATUS`` is timed like a read of a counter. Carried out two cycles
+after its request in cycle ``q'``, it returns ``CANCEL_SEEN`` as 1 exactly when
+at least one ``CANCELLED_COUNT`` event has come after the counter's last clear
+cycle or sample reset and before cycle ``q' + 2``. A read of ``STATUS`` and a
+read of ``CANCELLED_COUNT`` carried out in the same cycle therefore give a set
+bit exactly when the count is not 0, apart from the count's wrap at 65,536. For
+example, software that clears ``CANCELLED_COUNT`` at the start of a campaign
+can poll ``STATUS`` and read the counter only once ``CANCEL_SEEN`` is 1.
+
+.. list-table:: Outcomes for ``CANCEL_SEEN``
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A clear of ``CANCELLED_COUNT`` and an event of it in the clear cycle
+     - The clear wins. The bit reads 0 afterwards and the event is not
+       counted
+   * - A clear of ``CANCELLED_COUNT`` and an event of it in the cycle before
+       or after the clear cycle
+     - An event in the cycle before the clear cycle sets the bit and the
+       clear clears it, so it reads 0 afterwards. An event in the cycle after
+       the clear cycle sets it again, and the counter reads 1
+   * - A clear of ``MEASURED_COUNT`` or ``SWEEP_COUNT``
+     - The bit is not touched
+   * - ``STATUS`` read as the first access after a clear of
+       ``CANCELLED_COUNT``, with its address phase taken in the last cycle of
+       the clear's data phase
+     - OKAY. The bit reads 0 unless an event has come after the clear cycle
+   * - ``rst_sample_n`` alone with the bit set, in mid-traffic
+     - The bit is 0 from the reset on, like the counter. A clear in flight
+       ends with ERROR and is never carried out. The bit is set again only by
+       a period cancelled after the release, so not before ``INJECT`` has been
+       written 1 again
+   * - ``STATUS`` read in the first cycle after ``rst_sample_n`` is released
+     - ERROR while the fabric side still sees sample-ready at 0. The first
+       ``STATUS`` read served after that reads the bit as 0
+   * - ``rst_fabric_n`` alone with the bit set, in mid-traffic
+     - The bit stays 1, and events go on setting it. A clear of
+       ``CANCELLED_COUNT`` in flight when the reset is asserted clears the
+       bit exactly when it is carried out, that is when its request had
+       reached the register map before the reset
+   * - ``STATUS`` read in the first cycle after ``rst_fabric_n`` is released
+     - Served normally. The bit reads 1 if it was set before the reset and
+       no clear has been carried out since
 
 Memory window
 ~~~~~~~~~~~~~
@@ -612,14 +676,22 @@ Register history
      - Releases
      - ``ID``
      - Statistics counters
+     - ``STATUS[6]``
    * - 1
      - 1.0 to 1.2
      - 0x43414C31
      - Read-only. A write ends with ERROR and changes nothing
+     - Reads 0
    * - 2
      - 1.3 and 1.4
      - 0x43414C32
      - A write of any value clears the counter and ends with OKAY
+     - Reads 0
+   * - 3
+     - 1.5
+     - 0x43414C33
+     - As in revision 2
+     - ``CANCEL_SEEN``
 
 Revision 2 was added so that software can restart the statistics counters at
 the start of a measurement campaign without a sample reset, and tell the two
@@ -628,3 +700,13 @@ them. In release 1.3 revision 2 was a layout ECO on the routed top of release
 1.2, with its RTL changes kept as patches. From release 1.4 on it is the
 design's own RTL, and the revision field of ``ID`` comes from tie cells that a
 metal-only change can set.
+
+Revision 3 was added so that software can see from ``STATUS`` alone that a
+period was cancelled since it last cleared ``CANCELLED_COUNT``. Release 1.5 is
+the routed top of release 1.4 with revision 3 done in metal. Its new logic is
+built from the top's spare cells near the register block, and bit 0 of the
+revision field moves from its tie-low cell to its tie-high cell (specification,
+*Spare cells* and *Revision cells*). No cell is added, removed, moved or
+resized, so the top's pins and abstract are those of release 1.4, and the
+partition is not touched. The RTL and bench changes of revision 3 are kept as
+patches that the build applies to a copy of the release 1.4 sources.

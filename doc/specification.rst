@@ -1248,9 +1248,15 @@ clock pins toggle in idle as well and add to the idle power.
 
 The spare flops join no scan chain. Held in reset, a spare flop would shift
 only zeros into the rest of its chain, and with its output open it would
-add a stage that tests nothing. A fix that uses one takes its reset from
-the release flop of its region and stitches it into the chain where it is
-used.
+add a stage that tests nothing. A fix that uses one stitches it into the
+chain where it is used. It takes its reset from a net of the reset tree that
+its neighbours use, after the ``test_mode`` term, never from the release flop
+of its region. A new bit of the register block, for example, takes a net of
+the ``units_rst_n[0]`` tree, which already resets ``cancelled_count``. The
+release flops are scan flops themselves, and the ``test_mode`` term comes
+after them, so in shift every 0 that passes a release flop would clear a
+flop reset from its output. The equivalence proof and the four-state run both
+work in functional mode and would not see that (*Design review*, E1).
 
 The spare check (``scripts/spare_check.tcl``) holds the final layout to this
 section. It counts a spare as usable when it stands in its group's row as the

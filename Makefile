@@ -246,4 +246,6 @@ check-floorplan: $(PARTITION)/place.odb $(TOP)/place.odb
 clean:
 	rm -rf $(PARTITION) $(TOP)
 
+include eco/revision3.mk
+include eco/revision3_layout.mk
 include checks.mk

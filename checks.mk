@@ -11,7 +11,8 @@ LISTED  := bash scripts/listed.sh
 	test-route test-equivalence equivalence equivalence-element_group equivalence-calib_engine \
 	own-checks check-trunks trunks-by-stage check-utilization check-flat-timing check-clock-skew check-scan \
 	check-idle-power check-routed-cases signoff signoff-levels check-drop-in \
-	check-spares check-revision-cells check-spare-cases prove-revision-flip check-gds-layers-cases
+	check-spares check-revision-cells check-spare-cases prove-revision-flip check-gds-layers-cases \
+	signoff-revision3-all
 
 # CI
 # Two streams side by side, so that CI stays within its half hour: the
@@ -27,8 +28,8 @@ test:
 	echo "layout stream exit $$layouts, function stream exit $$status"; \
 	test $$layouts -eq 0 -a $$status -eq 0
 
-test-functions: test-model test-setup test-rtl test-bench test-function
-test-layouts: test-layout test-early test-route test-equivalence
+test-functions: test-model test-setup test-rtl test-bench test-function test-revision3
+test-layouts: test-layout test-early test-route test-eco-revision3 test-equivalence
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -63,10 +64,11 @@ test-route: finish
 	$(foreach level,$(LEVELS),python3 scripts/route_gate.py $(level) &&) true
 
 # The top's proof runs directly rather than through make, so that its own exit
-# status reaches scripts/listed.sh.
-test-equivalence: finish $(TOP)/final.def $(PARTITION)/element_group_slow.lib
+# status reaches scripts/listed.sh. It takes revision 3, the ECO'd top against
+# the patched RTL, so that a patch edited without its spare map fails here.
+test-equivalence: finish $(TOP)/final.def $(PARTITION)/element_group_slow.lib $(REVISION3)/final.odb
 	$(MAKE) equivalence-element_group
-	$(LISTED) equivalence-calib_engine $(prove_calib_engine)
+	$(LISTED) equivalence-calib_engine $(prove_revision3)
 
 # Equivalence of each level's last netlist with the RTL
 equivalence: equivalence-element_group equivalence-calib_engine
@@ -141,7 +143,11 @@ check-routed-cases: $(PARTITION)/final.odb $(TOP)/final.odb
 # runs/signoff.csv, the record that the next run of a layout is compared with.
 SIGNOFF_RECORD ?= --record
 
-signoff: gds views own-checks signoff-levels prove-revision-flip check-spare-cases
+signoff: gds views own-checks signoff-levels prove-revision-flip check-spare-cases signoff-revision3-all
+
+# Revision 3 after the release: the ECO, its views, own checks and sign-off run
+signoff-revision3-all: gds views
+	@status=0; $(MAKE) own-checks-revision3 || status=1; $(MAKE) signoff-revision3 || status=1; exit $$status
 
 signoff-levels: gds views
 	@status=0; $(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(level) || status=1;) \

@@ -2,6 +2,7 @@
 # Scan shift flush of every chain on a final netlist
 #   scripts/scan_shift.sh [--level element_group|calib_engine] [--netlist FILE]
 #     [--partition-netlist FILE] [--report FILE] [--partition-report FILE] [--seed N] [--work DIR]
+#     [--watch INSTANCE/PIN]   a pin of the top netlist that must stay high through the shift
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -12,6 +13,7 @@ report=""
 partition_report=""
 seed=1
 work=""
+watch=""
 
 # The simulator is reached through its hook in tools/.
 simulator=${NETLIST_SIM:-$root/tools/netlist_sim.sh}
@@ -30,6 +32,7 @@ while [ $# -gt 0 ]; do
     --partition-report) partition_report=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
     --work) work=$2; shift 2 ;;
+    --watch) watch=$2; shift 2 ;;
     *) usage ;;
   esac
 done
@@ -88,8 +91,16 @@ mkdir -p "$work"
 work=$(cd "$work" && pwd)
 file_list=$work/files.f
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+if [ -n "$watch" ]; then
+  [ $level = calib_engine ] || fail "--watch needs the top"
+  instance=${watch%/*}
+  pin=${watch##*/}
+  grep -q -F " \\$instance " "$netlist" || grep -q -F " $instance " "$netlist" || fail "no instance $instance in $netlist"
+  printf 'wire watched_pin = u_dut.\\%s .%s;\n' "$instance" "$pin" > "$work/scan_watch.svh"
+fi
 {
   echo "+define+FUNCTIONAL"
+  [ -n "$watch" ] && echo "+define+SCAN_WATCH" && echo "+incdir+$work"
   [ $level = calib_engine ] && echo "+define+SCAN_TOP"
   for macro in RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
                RM_IHPSG13_2P_core_behavioral_bm_bist_ideal RM_IHPSG13_1P_core_behavioral_bm_bist; do
@@ -112,7 +123,8 @@ seconds=$(($(date +%s) - start))
 
 grep '^scan_shift_tb: ' "$log" | sed 's/^scan_shift_tb: //'
 if [ $status -eq 0 ] && grep -q '^scan_shift_tb PASS' "$log" \
-    && [ "$(grep -c '^scan_shift_tb: chain .*, pass$' "$log")" -eq $chains ]; then
+    && [ "$(grep -c '^scan_shift_tb: chain .*, pass$' "$log")" -eq $chains ] \
+    && { [ -z "$watch" ] || grep -q '^scan_shift_tb: watched pin high through' "$log"; }; then
   echo "scan shift of $chains chains of $level passed in $seconds s, seed $seed"
   echo "1 passed, 0 failed"
   exit 0

@@ -1,6 +1,9 @@
 # Spare cells of one level against the groups that placement listed
 # SPARE_DB and SPARE_GROUPS may name another database and group list than the
-# level's final database and its spares.rpt.
+# level's final database and its spares.rpt. SPARES_USED lists the spares that
+# a metal-only change has taken, one name a line with its kind and function:
+# each must stand in its place as logic, and the rest stay usable, with the
+# minimums lowered by the number taken.
 
 source $::env(FLOW_DIR)/settings.tcl
 source $flow_dir/common/design.tcl
@@ -27,9 +30,33 @@ proc fail {message} {
   exit 1
 }
 
-foreach path [list $database $group_file $::env(SDC_FILE)] {
+set used_file [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
+foreach path [concat [list $database $group_file $::env(SDC_FILE)] [expr {$used_file ne "" ? [list $used_file] : {}}]] {
   if {![file readable $path]} {
     fail "cannot read $path"
+  }
+}
+
+# Spares taken by a change
+set used_spares [dict create]
+if {$used_file ne ""} {
+  set handle [open $used_file]
+  set line_number 0
+  while {[gets $handle line] >= 0} {
+    incr line_number
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    set fields [split $line "\t"]
+    if {[llength $fields] != 3 || ![regexp {^spare_(control|core)_[0-9]+_\S+$} [lindex $fields 0]]} {
+      close $handle
+      fail "cannot parse line $line_number of $used_file: $line"
+    }
+    dict set used_spares [lindex $fields 0] [lrange $fields 1 2]
+  }
+  close $handle
+  if {![dict size $used_spares]} {
+    fail "$used_file lists no spare"
   }
 }
 
@@ -237,6 +264,7 @@ if {$spare_clock eq ""} {
   fail "no clock $spare_clock_port in $::env(SDC_FILE)"
 }
 set usable_cells {}
+set taken_cells {}
 foreach group $groups {
   lassign $group name region unit group_x group_y
   set row_y [expr {round($group_y * $dbu)}]
@@ -269,6 +297,19 @@ foreach group $groups {
       set good 0
     }
     set sequential [[$inst getMaster] isSequential]
+    if {[dict exists $used_spares $cell_name]} {
+      set driven 0
+      foreach iterm [signal_iterms $inst OUTPUT] {
+        if {[$iterm getNet] ne "NULL"} {
+          incr driven
+        }
+      }
+      if {!$driven} {
+        fault "$cell_name is listed as used but drives nothing"
+      }
+      lappend taken_cells [list $cell_name $kind $sequential {*}[dict get $used_spares $cell_name]]
+      continue
+    }
     if {!$sequential && ![$inst isDoNotTouch]} {
       fault "$cell_name is not dont_touch"
       set good 0
@@ -383,6 +424,16 @@ foreach group $groups {
   incr group_count([expr {$region eq "control" ? "control $unit" : "core grid"}])
 }
 
+# Spares taken lower both minimums, and each listed one must have been found.
+foreach name [dict keys $used_spares] {
+  if {[lsearch -exact -index 0 $taken_cells $name] < 0} {
+    fault "$name is listed as used but is no spare of a listed group"
+  }
+}
+set taken_gates [llength [lsearch -all -exact -index 2 $taken_cells 0]]
+set level_minimum($level) [expr {$level_minimum($level) - [llength $taken_cells]}]
+set control_gates_minimum [expr {$control_gates_minimum - $taken_gates}]
+
 # Report
 puts "Spare cells of $level from $database"
 puts "Groups from $group_file: [llength $groups], [llength [array names spare_inst]] spare instances"
@@ -408,6 +459,14 @@ foreach row $unit_rows {
   lassign $row unit pattern registers x y
   puts [format "%-18s %-24s %9d %9.2f %9.2f %7d" $unit $pattern $registers $x $y \
     [expr {[info exists near_unit($unit)] ? $near_unit($unit) : 0}]]
+}
+if {[llength $taken_cells]} {
+  puts ""
+  puts "Spares used by the change ([llength $taken_cells])"
+  foreach cell $taken_cells {
+    lassign $cell cell_name kind sequential used_kind function
+    puts [format "  %-34s %-10s %s" $cell_name $kind $function]
+  }
 }
 puts ""
 puts [format "%-54s %8s %8s" figure measured minimum]

@@ -488,8 +488,9 @@ A metal-only change uses them as follows:
 - To change the revision, move the net of each changing bit from one cell of
   its pair to the other, and change ``REVISION`` in the register block to
   match.
-- Route on the existing routing layers (Metal1 to Metal5) and leave the clock
-  trunks and the power grid as they are.
+- Route only the nets whose pins change, on Metal1 to Metal3, and hold every
+  other net's wires, so that no mask from Via3 up changes. A net that gives a
+  load must have a free fanout slot and no wire above Metal3.
 
 All base layers stay as they are, and with them every cell, macro and pin.
 After the change, the level needs extraction, timing in both modes at both
@@ -497,6 +498,31 @@ corners (with flat timing across the hierarchy for a change in the
 partition), DRC and LVS, and a proof of the changed netlist against the RTL
 with the same change. The revision check (``scripts/revision_check.tcl``) must
 pass with the new value.
+
+Release 1.5, revision 3 in metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is release 1.4's top with revision 3 of the register map done in
+metal alone. ``STATUS[6]`` (``CANCEL_SEEN``) tells software that a measured
+period was cancelled since ``CANCELLED_COUNT`` was last cleared, and ``ID``
+reads 0x43414C33 (interface, *Cancel flag* and *Register history*). The
+partition is release 1.4's, untouched.
+
+The change took six spare cells of the register block's groups at the top's
+south-east corner and moved revision bit 0 to its tie-high cell. No cell was
+added, removed, moved or resized, and only Metal1, Via1, Metal2, Via2 and
+Metal3 changed, so the abstract, the pins, the pin order, the outline, the
+clock tree and the macros' places are release 1.4's, and a floorplan made for
+release 1.4 holds. The state flop joined top chain 4, which is one flop
+longer at the top (351 flops in the chain trace of the final layout, against 350). Its reset is a leaf of the tree
+that resets ``CANCELLED_COUNT``, so ``rst_sample_n`` clears it and
+``rst_fabric_n`` leaves it, and it holds its value while the chains shift.
+
+``make views-revision3`` writes the release 1.5 top's views into
+``build/views/calib_engine_revision3`` with the same files as the table
+below, and the chain trace of the final layout
+(``calib_engine_scan_chains.rpt``). The timing models and parasitics of the
+top are new; the partition's views are release 1.4's.
 
 Hand-off views
 --------------

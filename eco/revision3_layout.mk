@@ -18,15 +18,15 @@ revision3_env = env LEVEL=calib_engine BUILD_DIR=$(REVISION3) FLOW_DIR=$(FLOW) N
 
 eco-revision3: $(REVISION3)/final.odb $(REVISION3)/final.gds
 
-# Digest of the patched RTL, rewritten only when its content changes, so
-# that a bench patch alone reruns neither the synthesis nor the ECO
-$(REVISION3)/rtl.sha256: $(REVISION3_SRC)/applied
-	cd $(REVISION3_SRC) && sha256sum rtl/*.sv > $(abspath $@).new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# The patched RTL changes only with the release RTL and the RTL patch, so
+# the synthesis and the ECO wait for the copy without rerunning when only the
+# bench patch changes
+REVISION3_RTL_INPUTS := $(wildcard rtl/*.sv) eco/control_registers.patch
 
 # Synthesis of the patched top, with the release top's script and settings,
 # as the reference that the ECO'd netlist is proved against
-$(REVISION3)/synth.v: $(REVISION3)/rtl.sha256 $(calib_engine_SDC) tools/synth.tcl $(PARTITION)/element_group_slow.lib
+$(REVISION3)/synth.v: $(REVISION3_RTL_INPUTS) $(calib_engine_SDC) tools/synth.tcl $(PARTITION)/element_group_slow.lib \
+		| $(REVISION3_SRC)/applied
 	$(call synthesize,calib_engine,$(revision3_FILES),$(calib_engine_SDC),$@,element_group,$(PARTITION)/element_group_slow.lib)
 
 # Nets of the routed top that carry the change's signals, and the pins of
@@ -40,7 +40,7 @@ $(REVISION3)/nets.tcl: $(TOP)/final.v $(TOP)/final.def $(PARTITION)/element_grou
 
 # The ECO on a copy of the release top's routed database
 $(REVISION3)/final.odb $(REVISION3)/final.def $(REVISION3)/final.v $(REVISION3)/final.spef &: $(TOP)/final.odb \
-		$(REVISION3)/nets.tcl $(REVISION3)/rtl.sha256 eco/revision3.tcl $(FLOW_COMMON)
+		$(REVISION3)/nets.tcl $(REVISION3_RTL_INPUTS) eco/revision3.tcl $(FLOW_COMMON) | $(REVISION3_SRC)/applied
 	mkdir -p $(REVISION3)/logs
 	$(revision3_env) ECO_START_DIR=$(TOP) ECO_NETS=$(REVISION3)/nets.tcl REVISION=$(revision3_byte) \
 		$(call layout,revision3,eco/revision3.tcl,eco)

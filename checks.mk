@@ -28,8 +28,9 @@ test:
 	echo "layout stream exit $$layouts, function stream exit $$status"; \
 	test $$layouts -eq 0 -a $$status -eq 0
 
-test-functions: test-model test-setup test-rtl test-bench test-function test-revision3
-test-layouts: test-layout test-early test-route test-eco-revision3 test-equivalence
+# The revision 3 bench runs in the layout stream, which ends first.
+test-functions: test-model test-setup test-rtl test-bench test-function
+test-layouts: test-layout test-early test-route test-eco-revision3 test-equivalence test-revision3
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider model

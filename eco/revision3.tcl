@@ -737,6 +737,32 @@ foreach name [lsort $touched] {
   puts $channel $name
 }
 close $channel
+# Masks that the changed nets' new wires use
+set masks {}
+foreach name $touched {
+  set wire [[find_net $name] getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$code == $odb::dbWireDecoder_TECH_VIA} {
+      lappend masks [[[$decoder getTechVia] getBottomLayer] getName] [[[$decoder getTechVia] getTopLayer] getName]
+      foreach box [[$decoder getTechVia] getBoxes] {
+        lappend masks [[$box getTechLayer] getName]
+      }
+    } elseif {$code == $odb::dbWireDecoder_VIA} {
+      foreach box [[$decoder getVia] getBoxes] {
+        lappend masks [[$box getTechLayer] getName]
+      }
+    } elseif {$code in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      lappend masks [[$decoder getLayer] getName]
+    }
+  }
+}
+set masks [lsort -unique $masks]
+log "masks touched: [join $masks {, }]"
 set faults [concat $added_cells $removed_cells $resized_cells $moved_cells $other $high_changes]
 if {[llength $faults]} {
   error "eco: the change reaches beyond its nets and spares: [lrange $faults 0 9]"

@@ -514,7 +514,8 @@ added, removed, moved or resized, and only Metal1, Via1, Metal2, Via2 and
 Metal3 changed, so the abstract, the pins, the pin order, the outline, the
 clock tree and the macros' places are release 1.4's, and a floorplan made for
 release 1.4 holds. The state flop joined top chain 4, which is one flop
-longer at the top (351 flops in the chain trace of the final layout, against 350). Its reset is a leaf of the tree
+longer at the top (351 flops in the chain trace of the final layout, against
+350). Its reset is a leaf of the tree
 that resets ``CANCELLED_COUNT``, so ``rst_sample_n`` clears it and
 ``rst_fabric_n`` leaves it, and it holds its value while the chains shift.
 

@@ -343,3 +343,21 @@ and area is the cell and macro area with utilization of the core.
      - -
      - 0
      - 402,389 (33)
+   * - 032
+     - partition
+     - sign-off, release 1.4 (as 031)
+     - 0.030
+     - 0
+     - 0.152
+     - -
+     - 0
+     - 442,086 (67)
+   * - 032
+     - top, revision 3 in metal
+     - sign-off, release 1.5
+     - 0.000
+     - 0
+     - 0.058
+     - -
+     - 0
+     - 402,389 (33)

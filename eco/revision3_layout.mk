@@ -16,7 +16,7 @@ revision3_env = env LEVEL=calib_engine BUILD_DIR=$(REVISION3) FLOW_DIR=$(FLOW) N
 	check-spares-revision3 check-revision-revision3 check-drop-in-revision3 compare-gds-revision3 \
 	signoff-revision3 test-eco-revision3 equivalence-revision3
 
-eco-revision3: $(REVISION3)/final.odb $(REVISION3)/final.gds
+eco-revision3: $(REVISION3)/final.odb $(REVISION3)/final.gds $(REVISION3)/synth.v
 
 # The patched RTL changes only with the release RTL and the RTL patch, so
 # the synthesis and the ECO wait for the copy without rerunning when only the
@@ -144,7 +144,7 @@ compare-gds-revision3: $(REVISION3)/final.gds $(TOP)/final.gds
 		--report $(REVISION3)/reports/gds_layers.rpt --json $(REVISION3)/reports/gds_layers.json
 
 # Sign-off of the ECO'd top, under the release top's name and pending rows
-signoff-revision3: eco-revision3 views-revision3
+signoff-revision3: eco-revision3 views-revision3 $(REVISION3)/synth.v
 	$(SIGNOFF) run signoff/calib_engine_revision3.toml --out $(BUILD)/signoff/calib_engine_revision3
 
 # CI: the ECO on the top that CI routes, its router gate and the top's

@@ -9,7 +9,8 @@ cd "$(dirname "$0")/.."
 
 runs_all=(workload converge model_case reset_sample reset_fabric breaks midperiod posted_read overflow collide registers lanes
           adjacent_periods_cut adjacent_periods_swept reset_sample_broadcast reset_sample_posted_read reset_fabric_broadcast
-          count_clear count_clear_race count_clear_reset_sample count_clear_reset_fabric)
+          count_clear count_clear_race count_clear_reset_sample count_clear_reset_fabric
+          cancel_seen cancel_seen_race cancel_seen_reset_sample cancel_seen_reset_fabric cancel_seen_sustained)
 seed=1
 jobs=4
 use_verilator=1

@@ -126,5 +126,6 @@ reason = "lockup latches where a scan chain enters a partition, because the skew
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_haddr[1*]", "ahb_haddr[2*]", "ahb_haddr[3*]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
-reason = "the register map decodes ahb_haddr[15:0]; bursts are served as single transfers, so SEQ and NONSEQ are alike, and the protection and lock signals are ignored, as the interface states"
+names = ["ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]",
+         "ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "the register map decodes ahb_haddr[15:0] and ignores bits 16 to 31; bursts are served as single transfers, so SEQ and NONSEQ are alike, and the protection and lock signals are ignored, as the interface states"

@@ -246,6 +246,4 @@ check-floorplan: $(PARTITION)/place.odb $(TOP)/place.odb
 clean:
 	rm -rf $(PARTITION) $(TOP)
 
-include eco/revision3.mk
-include eco/revision3_layout.mk
 include checks.mk

@@ -11,8 +11,7 @@ LISTED  := bash scripts/listed.sh
 	test-route test-equivalence equivalence equivalence-element_group equivalence-calib_engine \
 	own-checks check-trunks trunks-by-stage check-utilization check-flat-timing check-clock-skew check-scan \
 	check-idle-power check-routed-cases signoff signoff-levels check-drop-in \
-	check-spares check-revision-cells check-spare-cases prove-revision-flip check-gds-layers-cases \
-	signoff-revision3-all
+	check-spares check-revision-cells check-spare-cases prove-revision-flip check-gds-layers-cases
 
 # CI
 # Two streams side by side, so that CI stays within its half hour: the
@@ -28,15 +27,15 @@ test:
 	echo "layout stream exit $$layouts, function stream exit $$status"; \
 	test $$layouts -eq 0 -a $$status -eq 0
 
-# The revision 3 bench runs in the layout stream, which ends first.
 test-functions: test-model test-setup test-rtl test-bench test-function
-test-layouts: test-layout test-early test-route test-eco-revision3 test-equivalence test-revision3
+test-layouts: test-layout test-early test-route test-equivalence
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider model
 
 test-setup:
 	tclsh scripts/longlife_setup.tcl --check
+	bash tests/cases/route_gate/run_cases.sh
 
 test-rtl:
 	bash scripts/lanes_check.sh
@@ -60,16 +59,15 @@ test-early: place
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --early $(BUILD)/$(level)/place.def \
 		--out $(BUILD)/ci/early_$(level) &&) true
 
-# Router faults and negative slack, unless listed
+# Router faults, slew misses and negative slack, unless listed
 test-route: finish
 	$(foreach level,$(LEVELS),python3 scripts/route_gate.py $(level) &&) true
 
 # The top's proof runs directly rather than through make, so that its own exit
-# status reaches scripts/listed.sh. It takes revision 3, the ECO'd top against
-# the patched RTL, so that a patch edited without its spare map fails here.
-test-equivalence: finish $(TOP)/final.def $(PARTITION)/element_group_slow.lib $(REVISION3)/final.odb
+# status reaches scripts/listed.sh.
+test-equivalence: finish $(TOP)/final.def $(PARTITION)/element_group_slow.lib
 	$(MAKE) equivalence-element_group
-	$(LISTED) equivalence-calib_engine $(prove_revision3)
+	$(LISTED) equivalence-calib_engine $(prove_calib_engine)
 
 # Equivalence of each level's last netlist with the RTL
 equivalence: equivalence-element_group equivalence-calib_engine
@@ -140,15 +138,11 @@ check-routed-cases: $(PARTITION)/final.odb $(TOP)/final.odb
 
 # Every level to GDS and views, the own checks, then a whole sign-off run of each level, one at a
 # time; a level that fails does not stop the next one's run. The proof of the moved revision
-# cells and the damaged spare layouts follow. Each run writes its figures to
+# cells, the damaged spare layouts and the route gate of both levels follow. Each run writes its figures to
 # runs/signoff.csv, the record that the next run of a layout is compared with.
 SIGNOFF_RECORD ?= --record
 
-signoff: gds views own-checks signoff-levels prove-revision-flip check-spare-cases signoff-revision3-all
-
-# Revision 3 after the release: the ECO, its views, own checks and sign-off run
-signoff-revision3-all: gds views
-	@status=0; $(MAKE) own-checks-revision3 || status=1; $(MAKE) signoff-revision3 || status=1; exit $$status
+signoff: gds views own-checks signoff-levels prove-revision-flip check-spare-cases test-route
 
 signoff-levels: gds views
 	@status=0; $(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(level) || status=1;) \

@@ -1,16 +1,21 @@
 #!/usr/bin/env python3
-"""Hold a routed level's figures to zero router violations and no negative slack."""
+"""Hold a routed level's figures to zero router violations and slew misses, and no negative slack."""
 
 import argparse
 import pathlib
 import sys
 
-# Figures that must be exactly zero, and the pending key that may excuse them
+# Figures that must be exactly zero, and the pending key that may excuse them.
+# The slew counts are the flow timer's, on extracted wires at both corners,
+# against the long-life limits. They hold clock pins to the 0.35 ns clock
+# limit, which sign-off's timer does not apply.
 ZERO_FIGURES = {
     "router_violations": "drc",
     "wiring_faults": "drc",
     "antenna_violations": "drc",
     "scan_chain_faults": "scan",
+    "max_slew_violations": "slew",
+    "max_slew_violations_test_nets_free": "slew",
 }
 
 # Slack figures that must not be negative
@@ -71,18 +76,17 @@ def main():
         sys.exit(f"route_gate: {figures_path} lacks {', '.join(missing)}")
 
     failures = 0
-    for name, group in ZERO_FIGURES.items():
-        if figures[name] != 0:
-            key = f"route-{args.level}-{group}"
-            excused = key in pending
-            print(f"{'listed' if excused else 'FAIL'}  {name} = {figures[name]:g} ({key})")
-            failures += not excused
-    for name, group in SLACK_FIGURES.items():
-        if figures[name] < 0:
-            key = f"route-{args.level}-{group}"
-            excused = key in pending
-            print(f"{'listed' if excused else 'FAIL'}  {name} = {figures[name]:g} ns ({key})")
-            failures += not excused
+    for name, group in list(ZERO_FIGURES.items()) + list(SLACK_FIGURES.items()):
+        value = figures[name]
+        unit = " ns" if name in SLACK_FIGURES else ""
+        bad = value < 0 if name in SLACK_FIGURES else value != 0
+        key = f"route-{args.level}-{group}"
+        if not bad:
+            print(f"pass    {name} = {value:g}{unit}")
+            continue
+        excused = key in pending
+        print(f"{'listed' if excused else 'FAIL'}  {name} = {value:g}{unit} ({key})")
+        failures += not excused
 
     verdict = "fails" if failures else "passes"
     print(f"route gate {args.level} {verdict}: {failures} unlisted")

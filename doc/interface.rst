@@ -5,12 +5,8 @@ This document gives what is seen at the ports and registers of the top level
 ``calib_engine`` and of the partition ``element_group``. The arithmetic and the
 calibration schedule are in the specification (*Avens-CAL element
 self-calibration engine*). Widths are for ``LANES = 4``. The document
-describes release 1.4 as built, whose register map is revision 2. Release 1.5
-applies revision 3 of the register map to the routed top of release 1.4 as a
-metal-only change. Revision 3 adds one status bit (``STATUS.CANCEL_SEEN``) and
-changes ``ID``, and release 1.5 keeps the pins and abstract of release 1.4.
-Where the two revisions differ, the text gives both, and *Register history* at
-the end gives how the releases differ.
+describes release 1.6 as built, whose register map is revision 3.
+*Register history* at the end gives how the releases differ.
 
 Top-level ports
 ---------------
@@ -361,10 +357,10 @@ while it crosses to the sample domain and back.
    * - 0x000
      - ``ID``
      - RO
-     - 0x43414C32 (revision 2), 0x43414C33 (revision 3)
+     - 0x43414C33
      - [31:8] 0x43414C, the block name ("CAL" in ASCII). [7:0] revision
-       field, 0x32 for revision 2 and 0x33 for revision 3, set by metal
-       (specification, *Revision cells*)
+       field, 0x33 for revision 3, set by metal (specification, *Revision
+       cells*)
    * - 0x004
      - ``CONTROL``
      - RW
@@ -375,12 +371,15 @@ while it crosses to the sample domain and back.
      - ``STATUS``
      - RO
      - 0
-     - [0] ``INIT_DONE`` (all partitions). [1] ``PERIOD_ACTIVE``.
-       [2] ``MEASURING`` (the running period is measured). [3]
-       ``SWEEP_BUSY``. [4] ``WIN_DONE``: ``WIN_DATA`` holds the posted read.
-       [5] ``WIN_PENDING``. [6] ``CANCEL_SEEN`` (revision 3, reads 0 in
-       revision 2): a period has been cancelled since ``CANCELLED_COUNT``
-       was last cleared (see *Cancel flag*)
+     - [0] ``INIT_DONE`` (all partitions). [1] ``PERIOD_ACTIVE``: 1 from
+       the cycle after a period's first start of frame is in the input
+       register, through the cycle of its last sample or its break. It
+       reads 0 for the one cycle between back-to-back periods. [2]
+       ``MEASURING``: ``PERIOD_ACTIVE`` of a measured period, cancelled or
+       not. [3] ``SWEEP_BUSY``. [4] ``WIN_DONE``: ``WIN_DATA`` holds the
+       posted read. [5] ``WIN_PENDING``. [6] ``CANCEL_SEEN``: a period has
+       been cancelled since ``CANCELLED_COUNT`` was last cleared (see
+       *Cancel flag*)
    * - 0x00C
      - ``CHIP_FRAMES``
      - RW, shadow
@@ -464,6 +463,15 @@ while it crosses to the sample domain and back.
 A refused write ends with ERROR and changes nothing. A write to an RO register
 ends with ERROR. Reads of shadow registers return the shadow. Every write to a
 shadow register is seen by reads at once and used from the next period start.
+Bits outside a register's fields are ignored on write and read as 0. The
+refusal rules look at the fields alone.
+
+At ``LANES`` below 4 only elements 0 to ``4*LANES - 1`` exist.
+``LANE_ENABLE`` has ``4*LANES`` bits and resets to all ones. ``ROW_k`` of a
+missing element reads 0, and a write to it ends with ERROR. So do ``WEIGHT``
+accesses and estimate ``WIN_REQUEST`` writes for a missing element. A
+reference request ignores the lane field. An ``ANCHOR`` lane outside the built
+elements holds no lane.
 
 Statistics counters
 ~~~~~~~~~~~~~~~~~~~
@@ -471,7 +479,9 @@ Statistics counters
 ``MEASURED_COUNT``, ``CANCELLED_COUNT`` and ``SWEEP_COUNT`` count events of
 the sample domain, so software can follow a measurement campaign and restart
 the counts without a sample reset. A counter goes up by one at the end of
-each sample cycle in which one of its events comes. A write of any value to
+each sample cycle in which one of its events comes. A cycle that cancels two
+measured periods gives two ``CANCELLED_COUNT`` events, in consecutive cycles.
+A write of any value to
 one of them sets that counter to 0 and ends with OKAY. The write data are
 ignored and the other two counters are not touched.
 
@@ -502,7 +512,7 @@ event in cycle 1001, and 0 if the event came in cycle 1000 or 999.
 Cancel flag
 ~~~~~~~~~~~
 
-In revision 3, ``STATUS.CANCEL_SEEN`` lets software that follows a
+``STATUS.CANCEL_SEEN`` lets software that follows a
 measurement campaign see from ``STATUS`` alone that a measured period was
 cancelled since it last cleared ``CANCELLED_COUNT``. The bit follows that
 counter. It is set at the end of every sample cycle in which a
@@ -542,7 +552,9 @@ can poll ``STATUS`` and read the counter only once ``CANCEL_SEEN`` is 1.
      - OKAY. The bit reads 0 unless an event has come after the clear cycle
    * - ``rst_sample_n`` alone with the bit set, in mid-traffic
      - The bit is 0 from the reset on, like the counter. A clear in flight
-       ends with ERROR and is never carried out. The bit is set again only by
+       ends with ERROR unless its data phase ends within three ``clk_fabric``
+       cycles of the assertion, and it is never carried out after the
+       release. The bit is set again only by
        a period cancelled after the release, so not before ``INJECT`` has been
        written 1 again
    * - ``STATUS`` read in the first cycle after ``rst_sample_n`` is released
@@ -631,9 +643,11 @@ Where requests meet
    * - Two clears of one counter
      - Each one clears it
    * - ``rst_sample_n`` while an access is in flight
-     - The access ends with ERROR and is not carried out, unless it had
-       already been carried out before the reset, in which case it ends with
-       ERROR all the same
+     - An access whose data phase ends more than three ``clk_fabric``
+       cycles after ``rst_sample_n`` is asserted ends with ERROR, also when
+       it had been carried out before the reset, and it is never carried
+       out after the release. One that ends earlier may end with OKAY, and
+       the reset undoes it
    * - ``rst_fabric_n`` while an access is in flight
      - No response is given. An access that had reached the sample side is
        carried out once; no access is created or repeated
@@ -645,8 +659,9 @@ Where requests meet
    * - A counter clear and ``rst_sample_n``
      - The sample reset sets all three counters to 0, whether or not the
        clear had been carried out before it. A clear in flight when the reset
-       is asserted ends with ERROR, as every access does, and it is never
-       carried out after the release. Accesses end with ERROR until the fabric
+       is asserted ends with ERROR unless its data phase ends within three
+       ``clk_fabric`` cycles of the assertion, as for every access, and it is
+       never carried out after the release. Accesses end with ERROR until the fabric
        side sees sample-ready again. The first access served after that reads
        0 from every counter, and a clear is served with OKAY. The counters
        count from the first event after the release
@@ -664,7 +679,8 @@ AHB-Lite behaviour
 An access is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are
 1. IDLE and BUSY transfers get a zero-wait OKAY. ERROR takes the usual two
 cycles, with ``ahb_hreadyout`` low in the first. Read data is valid in the last
-cycle of the data phase and 0 otherwise. ``ahb_hreadyout`` is 1 in reset.
+cycle of the data phase and 0 otherwise. ``ahb_hreadyout`` is 1 in reset,
+and 1 whenever this port has no data phase in progress.
 
 Register history
 ----------------
@@ -688,7 +704,7 @@ Register history
      - A write of any value clears the counter and ends with OKAY
      - Reads 0
    * - 3
-     - 1.5
+     - 1.5 and 1.6
      - 0x43414C33
      - As in revision 2
      - ``CANCEL_SEEN``
@@ -708,5 +724,5 @@ built from the top's spare cells near the register block, and bit 0 of the
 revision field moves from its tie-low cell to its tie-high cell (specification,
 *Spare cells* and *Revision cells*). No cell is added, removed, moved or
 resized, so the top's pins and abstract are those of release 1.4, and the
-partition is not touched. The RTL and bench changes of revision 3 are kept as
-patches that the build applies to a copy of the release 1.4 sources.
+partition is not touched. From release 1.6 on revision 3 is the design's own
+RTL, and the top is laid out anew from it.

@@ -174,7 +174,9 @@ A frame starts at a sample whose ``elem_in_valid`` and ``elem_in_sof`` are
 both 1. The subband index counts valid samples from 0 at that sample. The
 weight address is the subband index. Traffic is *in place* while every cycle
 carries a valid sample and ``elem_in_sof`` is 1 exactly at subband 0, once
-every 256 cycles.
+every 256 cycles. Until the first start of frame after a sample reset, valid
+samples count subbands up from 0, as if a frame had started at the first of
+them.
 
 Calibration schedule
 --------------------
@@ -194,8 +196,9 @@ and a row already held by another element, are refused. We write
 Periods, measured and update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A period starts at the first in-place start of frame while ``CONTROL.INJECT``
-is 1 and no period is running. The frame that starts it is frame 0 of chip 0.
+A period starts at any valid start of frame that comes while
+``CONTROL.INJECT`` is 1 and no period is running, in place or not. The frame
+that starts it is frame 0 of chip 0.
 Chip ``c`` covers the period's frames ``c*N`` to ``c*N + N - 1`` at the element
 input. After frame ``32*N - 1`` the next start of frame starts the next period
 without a gap.
@@ -204,8 +207,10 @@ Every period is either *measured* or *update*. A new period is an update period
 if a sweep is owed, and a measured period otherwise. A sweep becomes owed when
 a measured period's 32 chips have entered without a break while
 ``CONTROL.UPDATE`` is 1. It stops being owed when that period is cancelled, or
-when its sweep finishes. So measured and update periods alternate in steady
-traffic, and the weights are constant through every measured period.
+when its sweep finishes. A start of frame that cancels the measured period
+whose sweep is owed starts a measured period. So measured and update periods
+alternate in steady traffic, and the weights are constant through every
+measured period.
 
 Register copies
 ~~~~~~~~~~~~~~~
@@ -526,7 +531,10 @@ of chip 31 is on the bus. The sweep ends in cycle ``T0 + 2104``, 64 cycles
 after the last reference word and, at ``LANES = 4``, 47 cycles after the last
 write in any partition. From that cycle on ``SWEEP_BUSY`` reads 0, the sweep
 is no longer owed and ``bcast_mode`` is back at integral at the partition
-pins.
+pins. A period's type is decided in the cycle in which its first start of
+frame is in the input register. A start of frame there in cycle ``T0 + 2104``
+or later starts a measured period, and one in ``T0 + 2103`` starts an update
+period.
 
 The sweep has to end within the update period that follows its measured
 period. Otherwise the sweep would still be owed when the next period starts,
@@ -560,13 +568,16 @@ despreading stop. A measured period is also cancelled, when its beam would
 start, if the previous period's beam has not yet taken its last sample. That
 happens only when ``CHIP_DELAY`` or ``SUBBAND_DELAY`` is lowered between two
 periods, and it keeps the two periods' integrals from mixing; the previous
-period runs on to its end. The word at the partition pins in the cycle in which the
+period runs on to its end. Only a measured previous period counts here,
+because an update period takes no beam. A cancellation by ``cal_beam_valid``
+or by the overlap is not a break. The period runs on at the element input to
+its end. The word at the partition pins in the cycle in which the
 break is seen is still despread, one cycle later on the bus, and no later word
 reaches the pins. Only posted reads of the cancelled period can see where the
 estimates were cut, and the next chip 0 writes every word again.
 
 A break ends the running period. The counters then restart from the next
-in-place start of frame, and a new period starts there if ``INJECT`` is 1. A
+valid start of frame, and a new period starts there if ``INJECT`` is 1. A
 start of frame that is off its place is itself the start of the new period, so
 a gap of any length, with injection on or off, costs only the periods that it
 touched.
@@ -965,7 +976,10 @@ Resets of one domain
        every period ends without being counted, the weights are written to
        unity again, corrected-output valid drops until init-done, and the fabric
        side answers ERROR from the time it sees sample-ready fall until the
-       sample side is back. An access in flight ends with ERROR.
+       sample side is back. An access whose data phase ends more than
+       three ``clk_fabric`` cycles after ``rst_sample_n`` is asserted ends
+       with ERROR, also when it had been carried out before the reset. One
+       that ends earlier may end with OKAY, and the reset undoes it.
    * - ``rst_fabric_n`` alone
      - The AHB slave and the request half return to idle. Configuration,
        weights and calibration are untouched. An access that had already

@@ -219,6 +219,12 @@ set trunk_min_drive $trunk_min_drives($level)
 # Drive of a trunk net's driver by the net's span (um): at least 8 from 600 um
 # and 16 from 1,500 um
 set long_trunk_drives {600.0 8 1500.0 16}
+# Longest run (um, driver to load, Manhattan) of a trunk net without a
+# repeater, at the top. An sg13g2_buf_16 reached 0.44 ns at 1,630 um once
+# routed, against the 0.35 ns clock limit, while runs of 1,230 and 1,270 um
+# stayed within it. The partition's trunks stay as they are.
+set trunk_repeater_levels {calib_engine}
+set trunk_repeater_length 1400.0
 # In the partition 0.1 ns left 0.06 ns of hold misses on scan paths at
 # sign-off's fast corner, which times early data on 0.88 of the extracted
 # capacitance. At the top the extra hold buffers crowded the east column

@@ -90,6 +90,85 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# Trunk repeaters
+# A trunk net that runs further to a load than the strongest driver can take
+# within the clock limit gets a repeater before that load. At the top an
+# sg13g2_buf_16 drove a trunk net 1.6 mm from the east column to a load on
+# the south strip, which saw 0.44 ns once routed. The repeater goes halfway
+# along the L-shaped run from the driver to the load whose halfway point lies
+# outside the partitions and memories, so that it lands in a channel.
+proc inside_block {x y} {
+  set x [expr {$x * [dbu_per_micron]}]
+  set y [expr {$y * [dbu_per_micron]}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc halfway_in_channel {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set half [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 2.0}]
+  set step_x [expr {$x1 >= $x0 ? 1 : -1}]
+  set step_y [expr {$y1 >= $y0 ? 1 : -1}]
+  set dy [expr {abs($y1 - $y0)}]
+  set dx [expr {abs($x1 - $x0)}]
+  # Upright first, then across
+  set upright [expr {$half <= $dy ? [list $x0 [expr {$y0 + $step_y * $half}]] \
+    : [list [expr {$x0 + $step_x * ($half - $dy)}] $y1]}]
+  # Across first, then upright
+  set across [expr {$half <= $dx ? [list [expr {$x0 + $step_x * $half}] $y0] \
+    : [list $x1 [expr {$y0 + $step_y * ($half - $dx)}]]}]
+  foreach point [list $upright $across] {
+    if {![inside_block {*}$point]} {
+      return $point
+    }
+  }
+  return $upright
+}
+
+if {$level in $trunk_repeater_levels} {
+  set repeaters 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [iterm_center $driver] x0 y0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [iterm_center $iterm] x1 y1
+      set run [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$run <= $trunk_repeater_length} {
+        continue
+      }
+      set location [halfway_in_channel [list $x0 $y0] [list $x1 $y1]]
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      insert_buffer -buffer_cell $tree_root_buffer -load_pins [list [get_pins $pin]] -location $location \
+        -buffer_name trunk_repeater -net_name trunk_repeater
+      set new_net [$iterm getNet]
+      $new_net setSigType CLOCK
+      $new_net setNonDefaultRule [$net getNonDefaultRule]
+      puts "cts: $pin, [format %.0f $run] um from [[$driver getInst] getName], gets a repeater at\
+        ([format %.1f [lindex $location 0]], [format %.1f [lindex $location 1]])"
+      incr repeaters
+    }
+  }
+  puts "cts: $repeaters trunk repeaters"
+}
+
 # Memory clocks
 set ::clock_tree_built 1
 read_constraints {slow fast}

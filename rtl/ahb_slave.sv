@@ -80,8 +80,11 @@ module ahb_slave (
           end
         end
         WAIT: begin
+          // The bridge formed fab_error a cycle ago. The ready level of this
+          // cycle is checked as well, so that no OKAY is driven once the
+          // synchronized sample-ready has fallen.
           if (fab_done) begin
-            if (fab_error) begin
+            if (fab_error || !fab_sample_ready) begin
               ahb_hresp <= 1'b1;
               state <= ERROR_FIRST;
             end else begin

@@ -333,6 +333,16 @@ proc room_is_column {name} {
 # A column room's chain runs down its rows toward the cell below it, one
 # cell a row at the end nearest the pin, so that each stage reaches the next
 # by a short wire on Metal4.
+# A stretch can end at the edge of a block or macro that is off the site
+# grid, so a place worked out from that end is put back on the grid of the
+# row, away from the end.
+proc on_site_grid {x stretch west} {
+  lassign $stretch y x0 x1 site orient start
+  set steps [expr {double($x - $start) / $site}]
+  set steps [expr {$west ? int(ceil($steps)) : int(floor($steps))}]
+  return [expr {$start + $steps * $site}]
+}
+
 proc place_chain_in_column {name cells west movable} {
   set box [room_box $name]
   set block [ord::get_db_block]
@@ -365,6 +375,7 @@ proc place_chain_in_column {name cells west movable} {
           set x [expr {$x0 + $::trim_room_gap * $site}]
         }
       }
+      set x [on_site_grid $x $stretch $west]
       while {$x >= $x0 && $x + $width <= $x1} {
         $inst setOrient $orient
         $inst setLocation $x $y
@@ -429,7 +440,7 @@ proc place_chain_in_room {name cells gap west {movable 1}} {
   set columns [supply_columns $box]
   foreach inst $cells {
     set width [[$inst getMaster] getWidth]
-    set x [expr {$west ? $cursor - $width : $cursor}]
+    set x [on_site_grid [expr {$west ? $cursor - $width : $cursor}] $chosen [expr {!$west}]]
     while 1 {
       if {$x < $x0 || $x + $width > $x1} {
         error "room: no place left in $name ([lmap value $box {expr {$value / 1000.0}}]) for [$inst getName]"

@@ -187,6 +187,14 @@ set reset_tree_min_loads 64
 # chains of two dozen small buffers by the slew repair, and the reset release
 # into the row registers missed recovery by 0.22 ns.
 set reset_tree_buffer    sg13g2_buf_8
+# Reset release trunk of the top: the release flops of every region, an
+# sg13g2_buf_8 every 300 um, and loads within 200 um of the synchronizer's
+# side left on its own net
+set release_trunk_levels  {calib_engine}
+set release_flop_patterns {release_west_q* release_east_q* release_units_q* group_rst_q*}
+set release_trunk_buffer  sg13g2_buf_8
+set release_trunk_pitch   300.0
+set release_trunk_reach   200.0
 
 # Clock tree
 # The tree is built and timed with the resistance that extraction gives the
@@ -216,6 +224,16 @@ array set trunk_min_drives {
   calib_engine  4
 }
 set trunk_min_drive $trunk_min_drives($level)
+# Span (um) from which a trunk net's driver gets the level's smallest drive.
+# At the top 127 trunk nets under 150 um had their drivers raised to drive 4,
+# and in idle, with the gated branches off, those drivers drew 0.48 mW and
+# took the idle ratio over its 15% limit (15.07%). A short net's own load
+# needs no such driver; the partition's rule is unchanged.
+array set trunk_min_drive_spans {
+  element_group 0.0
+  calib_engine  200.0
+}
+set trunk_min_drive_span $trunk_min_drive_spans($level)
 # Drive of a trunk net's driver by the net's span (um): at least 8 from 600 um
 # and 16 from 1,500 um
 set long_trunk_drives {600.0 8 1500.0 16}

@@ -77,8 +77,8 @@ foreach net [[ord::get_db_block] getNets] {
     if {![$iterm isOutputSignal] || [$inst isDoNotTouch] || ![regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} [[$inst getMaster] getName] -> family drive]} {
       continue
     }
-    set wanted $trunk_min_drive
     set span [net_span $net]
+    set wanted [expr {$span > $trunk_min_drive_span ? $trunk_min_drive : 1}]
     foreach {length long_drive} $long_trunk_drives {
       if {$span > $length && $long_drive > $wanted} {
         set wanted $long_drive

@@ -118,6 +118,13 @@ if {$level in $reset_tree_levels} {
   rebuild_reset_trees $reset_tree_min_loads $reset_tree_buffer $scan_tree_fanout
 }
 
+# Reset release trunk
+if {$level in $release_trunk_levels} {
+  source $flow_dir/common/release_trunk.tcl
+  puts "place: [build_release_trunk $release_flop_patterns $release_trunk_buffer $release_trunk_pitch\
+    $release_trunk_reach] release trunk repeaters"
+}
+
 # Test enable of the clock gates
 # Held constant by the constraints, so no repair would mend its edges, which
 # reached 1.2 ns over the partition's width.

@@ -746,7 +746,10 @@ Release 1.5 applies revision 3 of the register map (``STATUS.CANCEL_SEEN``,
 top's spare cells and revision cells. The plan was reviewed from the
 requirements, the plan and the project as built at release 1.4, looking for
 failures at limits, resets, mode changes and budgets. E1 to E5 were found
-before the work, and E6 and E7 while the change was built.
+before the work, and E6 and E7 while the change was built. The targets named
+below run at the release 1.5 commit (``b4ef63d``). From release 1.6 on
+revision 3 is part of the RTL, the ECO's scripts and patches stay in
+``eco/`` outside the build and CI, and CI proves the top's own netlist.
 
 .. list-table::
    :header-rows: 1
@@ -824,7 +827,7 @@ before the work, and E6 and E7 while the change was built.
      - The patched RTL runs the bit on the free clock, as built. Its
        behaviour is the same, since the counters' gate is open in every
        cycle with an event or a clear.
-     - ``make equivalence-revision3``, the top's proof in CI
+     - ``make equivalence-revision3``, the top's proof in CI of release 1.5
    * - E7
      - Both nets that carry the cancel event run on Metal4 and Metal5, which
        a metal-only change on Metal1 to Metal3 may not reroute.

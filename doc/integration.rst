@@ -359,18 +359,18 @@ shift modes are constrained and signed off, and no capture mode is timed.
      - Length (flops)
    * - 0 to 7
      - ``clk_sample``
-     - Entry lockup latch, chain ``c % 2`` of partition ``c / 2`` (955
+     - Entry lockup latch, chain ``c % 2`` of partition ``c / 2`` (986
        flops each) ending on the partition's own lockup latch, then a share
        of the top's sample-domain flops
-     - 1,297 in chain 0 and 1,296 in chains 1 to 7, of which 342 (chain 0)
-       or 341 are the top's
+     - 1,337 in chains 0, 2, 4 and 6 and 1,336 in chains 1, 3, 5 and 7, of
+       which 351 or 350 are the top's
    * - 8, 9
      - ``clk_fabric``
      - The fabric-domain flops of the AHB slave and the bridge, split at
        their median x
      - 72 and 74
 
-The lengths are those of the chain trace of the final layouts. The top's
+The lengths are those of the chain trace of the final layouts (run 033). The top's
 sample-domain flops are cut into eight shares of near-equal length along one
 path, which runs south down the east column, west along the south strip and
 north up the west column. Chain 7 takes the northern end of the east column
@@ -379,7 +379,7 @@ a partition, chain 0 holds the south half of the band and chain 1 the north
 half, and each leaves the east edge and comes back to it. A synchronizer's
 first stage always comes right before its second stage, so no chain ends on a
 first stage. A lockup latch adds no shift cycle, so a full load or unload takes
-as many shift cycles as the longest chain has flops (1,297).
+as many shift cycles as the longest chain has flops (1,337).
 
 Every partition chain has a lockup latch on each side. Both are
 ``sg13g2_dllrq_1`` cells in the RTL, transparent while ``clk_sample`` is low,
@@ -470,9 +470,9 @@ The revision cells are ``u_control_registers.u_revision.g_bit[i].u_high``
 (``sg13g2_tiehi``) and ``u_low`` (``sg13g2_tielo``) for bit ``i`` of ``ID``,
 side by side in the register block's area. One of each pair drives the bit,
 and the other drives nothing. Each bit's net reaches its read-data register
-on Metal2, and for bits 1, 3 and 4 on Metal3 too (run 031), so a change of
-the revision touches only the Via1 and Metal2 masks around the pairs, and
-Via2 and Metal3 for those three bits.
+on Metal2, and for bit 5 on Metal3 too (run 033), so a change of the revision
+touches only the Via1 and Metal2 masks around the pairs, and Via2 and Metal3
+for that bit.
 
 A metal-only change uses them as follows:
 
@@ -499,31 +499,23 @@ partition), DRC and LVS, and a proof of the changed netlist against the RTL
 with the same change. The revision check (``scripts/revision_check.tcl``) must
 pass with the new value.
 
-Release 1.5, revision 3 in metal
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.6, revision 3 from the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.5 is release 1.4's top with revision 3 of the register map done in
-metal alone. ``STATUS[6]`` (``CANCEL_SEEN``) tells software that a measured
+Release 1.6 builds both levels from the RTL with revision 3 of the register
+map in it. ``STATUS[6]`` (``CANCEL_SEEN``) tells software that a measured
 period was cancelled since ``CANCELLED_COUNT`` was last cleared, and ``ID``
-reads 0x43414C33 (interface, *Cancel flag* and *Register history*). The
-partition is release 1.4's, untouched.
+reads 0x43414C33 (interface, *Cancel flag* and *Register history*), as in
+release 1.5. The register port ends with ERROR every access whose data phase
+ends more than three ``clk_fabric`` cycles after ``rst_sample_n`` is
+asserted (interface, *Where requests meet*).
 
-The change took six spare cells of the register block's groups at the top's
-south-east corner and moved revision bit 0 to its tie-high cell. No cell was
-added, removed, moved or resized, and only Metal1, Via1, Metal2, Via2 and
-Metal3 changed, so the abstract, the pins, the pin order, the outline, the
-clock tree and the macros' places are release 1.4's, and a floorplan made for
-release 1.4 holds. The state flop joined top chain 4, which is one flop
-longer at the top (351 flops in the chain trace of the final layout, against
-350). Its reset is a leaf of the tree
-that resets ``CANCELLED_COUNT``, so ``rst_sample_n`` clears it and
-``rst_fabric_n`` leaves it, and it holds its value while the chains shift.
-
-``make views-revision3`` writes the release 1.5 top's views into
-``build/views/calib_engine_revision3`` with the same files as the table
-below, and the chain trace of the final layout
-(``calib_engine_scan_chains.rpt``). The timing models and parasitics of the
-top are new; the partition's views are release 1.4's.
+The partition's RTL is that of release 1.4, and its layout comes out the same.
+The top is laid out anew. Its abstract and macro places are those of release
+1.4 and 1.5 (``make check-drop-in``, run 033), so a floorplan made for either
+holds, but its timing models, parasitics, insertion delays and IR drops must
+be taken from the release 1.6 views. The state flop of ``CANCEL_SEEN`` is an
+ordinary scan flop of the register block.
 
 Hand-off views
 --------------
@@ -572,15 +564,7 @@ be able to read. In the table, ``LEVEL`` stands for ``calib_engine`` or
      - Every corner. The fast corner's further early derate applies where
        the session's role is ``fast``
 
-In release 1.3 the top's views came from a layout ECO on release 1.2's top
-(revision 2, *Avens-CAL interface*, *Register history*), and the partition's
-were release 1.2's. Release 1.4 builds both levels again from the RTL, with
-revision 2, the revision cells and the spare cells in it, so every view of
-both levels is new. The function, outline, pins, pin order, memories and
-floorplan are those of release 1.3, so a floorplan made for release 1.3
-holds. Timing models, parasitics, insertion delays and IR drops must be taken
-from the release 1.4 views. The figures in this document name the run that
-made them.
+The figures in this document name the run that made them.
 
 The netlist with supply pins (``final_pg.v``) and the constraints as the flow
 resolved them after the tree (``final.sdc``) stay in each level's build

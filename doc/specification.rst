@@ -886,7 +886,10 @@ release flop for each region of the die. A release flop is cleared at once
 when the synchronizer asserts the reset and loads 1 at the next edge after it
 releases it. Every register of the region takes its asynchronous reset from
 that flop, so the recovery paths stay inside the region and none crosses the
-die. The table gives the edge after which each region is out of reset. Edge 1
+die. Only the synchronizer's own output crosses it. The layout carries it to
+the release flops on a trunk of ``sg13g2_buf_8`` repeaters every 300 um, along
+the south strip and up each column, which the timing repairs leave as built.
+The table gives the edge after which each region is out of reset. Edge 1
 is the first rising edge of ``clk_sample`` at which ``rst_sample_n`` is high,
 and a region that is out of reset after edge ``k`` has its first active edge
 at ``k + 1``.

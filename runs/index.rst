@@ -361,3 +361,21 @@ and area is the cell and macro area with utilization of the core.
      - -
      - 0
      - 402,389 (33)
+   * - 033
+     - partition
+     - sign-off, release 1.6 (as 031)
+     - 0.030
+     - 0
+     - 0.152
+     - -
+     - 0
+     - 442,086 (67)
+   * - 033
+     - top
+     - sign-off, release 1.6
+     - 0.000
+     - 0
+     - 0.028
+     - -
+     - 0
+     - 407,039 (33)

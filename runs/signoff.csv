@@ -1,27 +1,27 @@
 name,figure,value
 calib_engine,bench_busy_end_ns,220895
 calib_engine,bench_busy_start_ns,4098.5
-calib_engine,bench_cycles,37442
+calib_engine,bench_cycles,37475
 calib_engine,bench_idle_end_ns,248914
 calib_engine,bench_idle_start_ns,221602
 calib_engine,bench_latency_cycles,8
 calib_engine,bench_samples_per_cycle,16
-calib_engine,cell_area_um2,403927
+calib_engine,cell_area_um2,407039
 calib_engine,core_area_um2,6.71062e+06
 calib_engine,die_area_um2,6.93586e+06
 calib_engine,excepted_endpoints,360
 calib_engine,exceptions,18
-calib_engine,hold_slack_ns,0.058306
+calib_engine,hold_slack_ns,0.028248
 calib_engine,max_delays_ns,6.667
 calib_engine,period_ns,6.667
-calib_engine,power_mw,196.05
+calib_engine,power_mw,195.916
 calib_engine,setup_slack_ns,0
-calib_engine,synth_cells,12200
-calib_engine,timed_endpoints,16044
-calib_engine,wire_length_um,2.83953e+06
+calib_engine,synth_cells,12236
+calib_engine,timed_endpoints,16049
+calib_engine,wire_length_um,2.7112e+06
 element_group,bench_busy_end_ns,220895
 element_group,bench_busy_start_ns,4098.5
-element_group,bench_cycles,37442
+element_group,bench_cycles,37475
 element_group,bench_idle_end_ns,248914
 element_group,bench_idle_start_ns,221602
 element_group,bench_latency_cycles,8
